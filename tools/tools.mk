@@ -1,0 +1,39 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# layout runs repeat exactly only at a fixed thread count
+TOOL_THREADS ?= 4
+
+FLOW_HOOKS := $(CURDIR)/tools/hooks
+export FLOW_HOOKS
+
+# $(call synthesize,TOP,RTL_FILES,SDC,BLACKBOXES,LIBERTY,NETLIST)
+# the log lands beside the netlist
+define synthesize
+	mkdir -p $(dir $(6))
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOXES='$(4)' \
+	SYNTH_LIBS='$(5)' SYNTH_NETLIST='$(6)' SYNTH_THREADS=$(TOOL_THREADS) \
+	$(GATESYN) tools/synth.tcl > $(basename $(6)).log 2>&1 \
+	  || { tail -n 30 $(basename $(6)).log; exit 1; }
+endef
+
+# $(call pnr_stage,LEVEL,STAGE,BUILD_DIR)
+# runs flow/LEVEL/STAGE.tcl with the database folder in BUILD_DIR
+define pnr_stage
+	mkdir -p $(3)/logs
+	BUILD_DIR=$(3) $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit \
+	  -log $(3)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
+	  || { tail -n 30 $(3)/logs/$(2).log; exit 1; }
+endef
+
+# $(call simulate,FILE_LIST,TOP,SEED,LOG)
+define simulate
+	$(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
+endef
+
+# $(call prove,JOB_FILE,LOG)
+define prove
+	$(EQCHECK) --config $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
