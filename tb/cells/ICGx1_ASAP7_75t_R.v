@@ -7,7 +7,7 @@ module ICGx1_ASAP7_75t_R (
 
   reg enable_latch;
 
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK)
       enable_latch = ENA | SE;
   end
