@@ -1,0 +1,78 @@
+`timescale 1ns / 1ps
+
+// flip-flops and clock gates for the scan shift simulation. Each flip-flop gets
+// a clock-to-output delay, because the kit's models keep theirs in specify
+// blocks, which the simulator drops, and a flip-flop behind a clock gate then
+// takes its neighbour's new value in the same time step.
+
+`define SCAN_FLOP(name) \
+module name (output reg QN, input D, input SE, input SI, input CLK); \
+  always @(posedge CLK) QN <= #0.02 ~(SE ? SI : D); \
+endmodule
+
+`define PLAIN_FLOP(name) \
+module name (output reg QN, input D, input CLK); \
+  always @(posedge CLK) QN <= #0.02 ~D; \
+endmodule
+
+`define CLOCK_GATE(name) \
+module name (output GCLK, input ENA, input SE, input CLK); \
+  reg open; \
+  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE; \
+  assign GCLK = CLK & open; \
+endmodule
+
+
+`SCAN_FLOP(SDFHx1_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_L)
+`PLAIN_FLOP(DFFHQNx1_ASAP7_75t_L)
+`PLAIN_FLOP(DFFHQNx2_ASAP7_75t_L)
+`PLAIN_FLOP(DFFHQNx3_ASAP7_75t_L)
+`CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`CLOCK_GATE(ICGx2p67DC_ASAP7_75t_L)
+`CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`CLOCK_GATE(ICGx4DC_ASAP7_75t_L)
+`CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`CLOCK_GATE(ICGx5p33DC_ASAP7_75t_L)
+`CLOCK_GATE(ICGx6p67DC_ASAP7_75t_L)
+`CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
+
+`SCAN_FLOP(SDFHx1_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_R)
+`PLAIN_FLOP(DFFHQNx1_ASAP7_75t_R)
+`PLAIN_FLOP(DFFHQNx2_ASAP7_75t_R)
+`PLAIN_FLOP(DFFHQNx3_ASAP7_75t_R)
+`CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2p67DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
+
+`SCAN_FLOP(SDFHx1_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_SL)
+`PLAIN_FLOP(DFFHQNx1_ASAP7_75t_SL)
+`PLAIN_FLOP(DFFHQNx2_ASAP7_75t_SL)
+`PLAIN_FLOP(DFFHQNx3_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx2p67DC_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx4DC_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx5p33DC_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
