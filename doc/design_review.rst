@@ -5,7 +5,8 @@ Divot-ME design review
 The plan was reviewed before design work by working concrete cases through it. The first review read
 it in three passes, for ordinary operation (O), limits, errors and mode changes (L), and budgets
 (B). A second review of the corrected plan found six more cases (R1 to R6). Every finding below has
-been fixed in Divot-ME specification.
+been fixed in Divot-ME specification. The fix of B1 has not yet held in layout, because the first
+placed trial of the top found its busiest cut fuller than planned.
 
 Bench runs are ``+test=NAME`` of ``tb/divot_tb.sv``. Physical runs are recorded in ``runs/`` with
 their figures, and a finding whose run is not yet recorded there is not yet covered.
@@ -86,7 +87,8 @@ their figures, and a finding whose run is not yet recorded there is not yet cove
      - A 70 um spine puts the busiest cut near 86% of the usable tracks, before local nets and the
        rev B ECO.
      - serious
-     - 100 um spine (64% at the busiest cut), tile about 148 x 106 um, block about 622 x 312 um.
+     - 99.9 um spine, planned at 64% of the busiest cut. The first placed trial measured 81% at
+       x = 50 um, and the spine's placement there is being reworked.
      - ``runs/``, top global route with overflow and congestion at the busiest cut
    * - B2
      - Memory-port registers 190 um from the east edge miss the rev B budget (48% of 709 ps left)
@@ -104,7 +106,7 @@ their figures, and a finding whose run is not yet recorded there is not yet cove
    * - B4
      - A 150 x 125 um tile comes out near 52 to 57% utilization instead of 62%.
      - minor
-     - First estimate 148 x 106 um, outline set at RTL freeze from the synthesized area.
+     - Outline set from the synthesized area at 62%, now 164.0 x 116.6 um.
      - ``flow/check_floorplan.tcl``, ``runs/``
    * - B5
      - The east edge's pins fit only on two layers.
@@ -159,5 +161,6 @@ their figures, and a finding whose run is not yet recorded there is not yet cove
      - ``resets``, ``reset_min``
 
 The SRAM read with alignment (about 650 of 709 ps, estimate) and the 16-to-2 compression on RVT were
-found tight but not shown to fail. They are watched at the first placed timing, and the latency
-keeps four spare cycles for a split.
+found tight but not shown to fail. The tile now registers the read data before the alignment and
+splits the compression over two stages. Its pipeline is 11 edges long, and the result latency is 16
+to 17 edges of the 18 allowed.

@@ -151,8 +151,10 @@ For each picture:
 #. Wait until STATUS.commit_pending is 0, which means the previous commit has been switched in.
 #. Write LIST_LEN and the L0 and L1 entries of the picture's lists, with the complete flag set on
    every reference whose rows are all final.
-#. Write COMMIT = 1 and read STATUS. If list_error is 1 the commit was refused, and the lists
-   must be corrected and committed again.
+#. Write COMMIT = 1. The design checks the lists in the 16 ``clk`` cycles after the write, and
+   ignores list writes until the switch or until the check refuses the lists. Read STATUS at least 16 ``clk`` cycles after the write has
+   completed. If list_error is 1 and commit_pending 0, the commit was refused, and the lists must
+   be corrected and committed again.
 #. The encoder then sends the picture's first block with ``cb_pic_start``. It waits at the spine
    until the commit has been switched in.
 
@@ -165,7 +167,8 @@ Restore after a core reset
 ==========================
 
 A reset of the core domain alone returns the registers to their reset values and empties the tiles,
-the scoreboard and the windows. Software restores the state before the encoder resumes:
+the scoreboard and the windows. The first block after the reset waits for a commit, as a
+picture-start block does. Software restores the state before the encoder resumes:
 
 #. Read STATUS until the access ends with OKAY, which shows that the core domain has left reset.
 #. Rewrite PIC_SIZE, LAMBDA, MARGIN and the BUF_BASE registers.
@@ -175,10 +178,12 @@ the scoreboard and the windows. Software restores the state before the encoder r
    and commit them.
 #. The encoder restarts that picture from block (0, 0) with ``cb_pic_start``.
 
-Row-done messages may keep arriving during step 3. A message and a BUF_ROWS write for the same
-buffer in the same cycle resolve to the message, and later messages supersede the write. A BUF_ROWS
-count that is too low only delays refills, but a stale tag holds them until the tag matches, so only
-the buffer's current tag is written.
+Row-done messages may keep arriving during step 3. A message and a BUF_ROWS write that reach a
+buffer's entry in the same cycle resolve to the write. A later message with the same tag raises the
+count and never lowers it, and one with another tag replaces the entry. A BUF_ROWS count that is too
+low therefore only delays refills until the next message, but a stale tag holds them until the tag
+matches, so only the buffer's current tag is written. An entry left at its reset values releases
+no refill of a picture that is not marked complete until the next message for that buffer arrives.
 
 
 Rev A and rev B

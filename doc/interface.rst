@@ -68,7 +68,8 @@ Clocks, resets and scan
      - 17
      - both
      - 0
-     - tied low in the RTL, driven by the chains once they are stitched
+     - chains 0 to 15 end on their fourth tile chain and chain 16 is tied low in the RTL, until
+       the chains are stitched
 
 Current block
 -------------
@@ -153,8 +154,9 @@ position one after another. The first block of a picture is block (0, 0) and car
 
 Until the design has accepted a block, it may take up to three of its rows and then hold
 ``cb_ready`` low while it waits for the windows or a result entry. Once the block is accepted,
-``cb_ready`` stays high until its 16th row is taken. With windows ready and results taken,
-consecutive blocks are accepted with no idle cycle, one row a cycle.
+``cb_ready`` stays high until its 16th row is taken. Every block, including another pass at the same
+position, waits at least four cycles after its first row is taken before it can be accepted, so
+``cb_ready`` is low for a few cycles at each block even with windows ready and results taken.
 
 Through-bus
 -----------
@@ -250,8 +252,8 @@ There is one result for every accepted block, in acceptance order. The fields ar
 ``res_valid``. A list with no entries gives list-valid 0 and all its other fields 0. The search,
 cost and tie rules are given in Divot-ME specification, Search pass and cost, and Merge and result
 queue. While ``res_ready`` is high, ``res_valid`` for a block rises at most 18 ``clk`` edges after
-the edge that takes its 16th row. The result queue holds four results, and no block is accepted
-without a free entry.
+the edge that takes its 16th row. At most four accepted blocks hold a result entry, and no block is
+accepted without one.
 
 Memory port
 -----------
@@ -333,8 +335,9 @@ Memory port
      -
      - compared with the design's beat count, a mismatch sets STATUS.axi_error
 
-The port has no ID signals. Responses return in issue order, and at least 20 bursts can be
-outstanding. A burst reads memory tile (tx, ty) of buffer b, a 32 x 8 pixel tile of 256 bytes:
+The port has no ID signals. Responses return in issue order, and up to 24 bursts can be
+outstanding. A beat that arrives while no burst is outstanding is dropped and sets
+STATUS.axi_error. A burst reads memory tile (tx, ty) of buffer b, a 32 x 8 pixel tile of 256 bytes:
 
 .. code-block:: text
 
@@ -370,7 +373,7 @@ Row-done messages
      - 1
      - ``clk``
      - 0
-     - registered
+     - registered, high whenever the core domain is out of reset
    * - ``rowdone_buffer``
      - in
      - 4
@@ -390,9 +393,9 @@ Row-done messages
      -
      - completed luma rows of that picture, 0 to 4095
 
-For one buffer and tag, ``rowdone_rows`` never decreases. A message with a new tag for a buffer
-restarts that buffer's count. Messages are kept for all 16 buffers, whether or not the buffer's
-picture has a tile.
+For one buffer and tag, ``rowdone_rows`` never decreases, and a message with the stored tag and a
+lower count leaves the count as it is. A message with a new tag for a buffer restarts that buffer's
+count. Messages are kept for all 16 buffers, whether or not the buffer's picture has a tile.
 
 AHB-Lite
 --------
@@ -424,7 +427,7 @@ AHB-Lite
      - 2
      - ``hclk``
      -
-     - IDLE and BUSY get a zero-wait OKAY
+     - IDLE and BUSY get a zero-wait OKAY, SEQ is served like NONSEQ
    * - ``ahb_hwrite``
      - in
      - 1
@@ -460,7 +463,7 @@ AHB-Lite
      - 32
      - ``hclk``
      - not reset
-     - valid in the last cycle of an OKAY read
+     - valid in the last cycle of an OKAY read, changes only at the end of a read
    * - ``ahb_hresp``
      - out
      - 1
@@ -471,8 +474,8 @@ AHB-Lite
 An address phase is captured at a rising ``hclk`` edge with ``ahb_hsel``, ``ahb_htrans`` NONSEQ or
 SEQ and ``ahb_hready`` high. Each register access crosses to the core domain and back, so its data
 phase has wait states whose number depends on the phase of the two clocks, and the count is not
-specified. An access gets ERROR when its size is not a word, or when the core domain is in reset
-(Resets).
+specified. An access gets ERROR when its size is not a word, or when the fabric end sees the core
+domain in reset (Resets).
 
 
 Registers
@@ -518,7 +521,7 @@ Any address not listed reads 0 and ignores writes with OKAY. Reset values apply 
    * - 0x014
      - LIST_LEN
      - RW, shadow
-     - [3:0] L0 length, [11:8] L1 length, each 0 to 8
+     - [3:0] L0 length, [11:8] L1 length, each 0 to 8, a larger value is stored as 8
      - 0
    * - 0x040 + 4i
      - L0_ENTRY[i], i = 0 to 7
@@ -557,17 +560,21 @@ that name one buffer describe one picture and must agree in tag, temporal layer 
 and a list names a buffer at most once. A picture is marked complete when all its rows are final,
 and its refills are then released without the scoreboard.
 
-A COMMIT write of 1 checks the shadow set. If it names more than eight distinct buffers or a length
-is above 8, STATUS.list_error is set and the COMMIT bit stays 0. Otherwise list_error is cleared and
-the bit is set. A picture-start block is held until the bit is 1. The list switch at that block
-copies the shadow set to the active set and clears the bit. After a core reset the active set is
-empty, so passes report both lists invalid until a switch.
+A COMMIT write of 1 sets the COMMIT bit at once and starts a check of the shadow set, which takes
+16 ``clk`` cycles. If the set names more than eight distinct pictures (buffer and tag), the check
+clears the bit and sets STATUS.list_error. Otherwise it clears list_error and the bit stays set.
+A STATUS read that starts 16 ``clk`` cycles or more after the COMMIT write has completed shows the
+outcome. Writes to LIST_LEN, the list entries and COMMIT are ignored while the bit is set or the
+check runs. A picture-start block is held until the check has passed. The list switch at that block
+copies the shadow set to the active set and clears the bit. The first block after a core reset is
+held in the same way, whether or not it carries ``cb_pic_start``.
 
 PIC_SIZE and LAMBDA are used as they stand by the passes and refills. They are written only between
 pictures, while no pass is in flight, and which value a pass in flight would use is not specified.
 MARGIN takes effect for release decisions from the cycle after the write. BUF_BASE[b] is written
 only while buffer b is named in neither list set. The tile assignment that SLOT_MAP shows follows
-Divot-ME specification, Slot map and list switch.
+Divot-ME specification, Slot map and list switch. A reused buffer can show in two tiles, under its
+old and new tags, until a row-done message or BUF_ROWS write of the new tag drops the old resident.
 
 
 Concurrent requests
@@ -586,50 +593,60 @@ means that either order can occur and both are correct.
      - The read has the bank. The group waits in the landing buffer and goes to its bank in a
        later cycle. A pass never reads a pair that is still being written.
    * - two refills for one window slot
-     - Never outstanding together. A slot is requested again only after its previous pair is
-       completely written and all accepted passes that read it have left. Beats return in order.
+     - Never outstanding together. A slot is claimed again only after every tile has issued and
+       written its previous pair and all accepted passes that read it have left. Beats return in
+       order.
    * - refill completion and the acceptance of a block that needs the pair, same cycle
      - Order free. The block is accepted in that cycle or a later one.
    * - row-done message and list switch, same cycle
      - Order free. The scoreboard keeps all 16 buffers whatever the lists hold.
-   * - row-done message and the release check of a burst of the same buffer
-     - Order free. A burst is released at most one cycle after the count allows it.
+   * - row-done message and the release check of a pair of the same buffer
+     - Order free. The change withdraws the release of the tiles holding that buffer for one cycle,
+       and the pair is released at its tile's next turn once the count allows it. The tiles are
+       evaluated one a cycle in turn.
+   * - row-done message with the stored tag and a lower count
+     - The count is kept.
    * - row-done message with a new tag for a buffer whose old picture is still in a list
-     - The old picture's unreleased bursts stay held until the tag matches again or its entry is
+     - The old picture's unreleased pairs stay held until the tag matches again or its entry is
        marked complete. Reusing a buffer that is still a reference is a fault of the sender.
+   * - row-done message or BUF_ROWS write with a new tag for a buffer whose old picture is resident
+       but in neither active list
+     - The old picture leaves its tile, which becomes empty.
    * - BUF_ROWS write and row-done message for the same buffer, same cycle
-     - The message wins. The buffer takes the message's tag and count.
+     - The write wins. The buffer takes the written tag and count. A message taken at the port is
+       registered once before it reaches the table, and the write crosses from ``hclk``, so the
+       order is free at the ports.
    * - BUF_ROWS write and row-done message for different buffers
      - Both take effect.
    * - shadow list write and a pass in flight
      - No effect on the pass, which uses the active set it was accepted with.
-   * - shadow list write and list switch, same cycle
-     - The switch copies the shadow set as it was before the write, and the write stays in the
-       shadow. Software writes the shadow only while commit_pending is 0.
+   * - shadow list write while the COMMIT bit is set or the check runs, including the cycle of the
+       switch
+     - The write is ignored. Software writes the shadow only while commit_pending is 0.
    * - COMMIT write and picture-start block
-     - The block waits until the bit is 1 and no pass is in flight. Either may come first.
-   * - COMMIT write of 1 and the switch that clears the bit, same cycle
-     - The bit ends at 1, for the next picture-start block.
-   * - COMMIT write of 1 while the bit is already 1
-     - No change.
+     - The block waits until the check has passed and no pass or refill is in flight. Either may
+       come first.
+   * - COMMIT write of 1 while the bit is set, including the cycle of the switch that clears it
+     - The write is ignored. The bit stays 1 until the switch, which clears it.
    * - new AXI error and STATUS W1C of axi_error, same cycle
      - The bit ends at 1.
-   * - pass in flight and list switch
-     - The switch waits until no pass is in flight.
+   * - pass or refill in flight and list switch
+     - The switch waits until no pass and no refill is in flight.
    * - block acceptance and a full result queue
      - No block is accepted until an entry is free. A pass holds its entry from acceptance.
-   * - refill that completes after a list switch
-     - Its pair is not valid for the new picture.
+   * - response beat with no burst outstanding
+     - The beat is dropped and STATUS.axi_error is set.
    * - two AHB transfers back to back
      - Normal AHB-Lite pipelining. The second address phase is captured when ``ahb_hready`` is
        high, and its access starts after the first completes.
    * - AHB access and core reset
-     - An access that finds the core domain in reset gets ERROR. An access in flight when the core
-       reset takes effect is abandoned with ERROR. Its write may or may not have been done, and
-       the reset clears the register in either case.
+     - An access gets ERROR while the fabric end sees the core domain in reset, which includes the
+       first ``hclk`` cycle after ``rst_n`` rises. An access in flight when the core reset takes
+       effect ends with ERROR, or with OKAY and, for a read, the data from before the reset. Its
+       write may or may not have been done, and the reset clears the register in either case.
    * - AHB access and fabric reset
-     - The transfer is abandoned with no response, since the bus master is reset too. A write in
-       flight is done once or not at all.
+     - The transfer is dropped with no response, since the bus master is reset too. A write in
+       flight may or may not have reached the core, and is done once or not at all.
    * - AHB access in the first cycle after ``hresetn`` rises
      - Captured. Its data phase is extended until the fabric logic is out of reset and the core
        transfer has completed.
@@ -643,11 +660,12 @@ means that either order can occur and both are correct.
 Resets
 ======
 
-A domain is in reset from the second edge of its clock after its reset input falls to the second
-edge after it rises. For the AHB address capture and ``ahb_hreadyout``, the fabric domain is in
-reset in every cycle in which ``hresetn`` is low at the edge. No port accepts or offers a transfer
-while the logic behind it is in reset. A transfer taken in the two cycles after ``rst_n`` falls is
-lost to the reset.
+The core domain is in reset from the third ``clk`` edge after ``rst_n`` falls to the third edge
+after it rises. The fabric domain is in reset from the second ``hclk`` edge after ``hresetn`` falls
+to the second edge after it rises, except that for the AHB address capture and ``ahb_hreadyout`` it
+is in reset in every cycle in which ``hresetn`` is low at the edge. No port accepts or offers a
+transfer while the logic behind it is in reset. A transfer taken in the three cycles after ``rst_n``
+falls is lost to the reset.
 
 .. list-table::
    :header-rows: 1
@@ -662,9 +680,9 @@ lost to the reset.
        flight, results not yet taken, beats in the through-bus and bursts in flight are lost. The
        interconnect side of the memory port is reset with it, so no response arrives afterwards
        for a burst issued before. The AHB slave goes on. Its accesses get ERROR while it sees the
-       core domain in reset, and one in flight when the reset takes effect is abandoned with
-       ERROR. Software then restores the state (Divot-ME integration notes, Restore after a core
-       reset).
+       core domain in reset, and one in flight when the reset takes effect ends with ERROR or with
+       OKAY (Concurrent requests). Software then restores the state (Divot-ME integration notes,
+       Restore after a core reset).
    * - ``hresetn`` alone
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and no address phase is captured. A transfer in
        flight is abandoned. The core domain and its registers keep their state, and the search
@@ -672,7 +690,8 @@ lost to the reset.
    * - both
      - The ports are as in the two rows above. The resets may be released in either order. If the
        fabric domain leaves reset first, accesses get ERROR until the core domain has left reset.
-       If the core domain leaves first, the search runs with empty lists.
+       If the core domain leaves first, the first block waits for a commit as after any core
+       reset.
 
 Both clocks must run while a reset is asserted. Each reset must be held low for at least the lengths
 below, and both counts must be met. In ``shift`` mode the resets do not disturb the chains, because the
@@ -699,8 +718,8 @@ at the next ``clk`` edge. A row or message offered in the first cycle is taken o
 Tile ports
 ==========
 
-All tile ports are in ``clk``. The tile's reset comes from a spine register and is registered once
-more in the tile. Its port budgets are set in its own constraints from the top, where each ``cur_``
+All tile ports are in ``clk``. The tile's reset comes from a spine register, which holds it high
+during shift, and is registered once more in the tile. Its port budgets are set in its own constraints from the top, where each ``cur_``
 and ``fill_`` input comes from a spine register and each ``best_`` output goes to one.
 
 .. list-table::
@@ -771,12 +790,12 @@ and ``fill_`` input comes from a spine register and each ``best_`` output goes t
      - in
      - 1 each
      -
-     - this tile's picture is in L0, L1 for this pass
+     - this tile's picture is in L0, L1 for this pass, with ``cur_first``
    * - ``cur_ref_l0``, ``cur_ref_l1``
      - in
      - 4 each
      -
-     - its reference index in each list
+     - its reference index in each list, with ``cur_first``
    * - ``fill_valid``
      - in
      - 1
@@ -801,7 +820,8 @@ and ``fill_`` input comes from a spine register and each ``best_`` output goes t
      - out
      - 1
      - 0
-     - one group written to its bank
+     - one group written to its bank, at the earliest 3 edges after the tile's fill input register
+       takes the beat
    * - ``fill_credit_pair``
      - out
      - 3
@@ -811,12 +831,12 @@ and ``fill_`` input comes from a spine register and each ``best_`` output goes t
      - out
      - 1
      - 0
-     - one pulse per pass, at a fixed latency after ``cur_last``
+     - one pulse per pass, 11 edges after the tile's input register takes the row with ``cur_last``
    * - ``best_l0_valid``, ``best_l1_valid``
      - out
      - 1 each
-     - not reset
-     - ``cur_in_l0``, ``cur_in_l1`` of the pass
+     - 0
+     - ``cur_in_l0``, ``cur_in_l1`` of the pass, held until the next ``best_valid``
    * - ``best_l0_cost``, ``best_l1_cost``
      - out
      - 17 each
@@ -831,19 +851,20 @@ and ``fill_`` input comes from a spine register and each ``best_`` output goes t
      - in
      - 8
      -
-     - picture width in groups, static during a picture
+     - picture width in groups, stable while passes run
    * - ``cfg_height``
      - in
      - 12
      -
-     - picture height in rows, static during a picture
+     - picture height in rows, stable while passes run
    * - ``cfg_lambda``
      - in
      - 8
      -
-     - rate weight, static during a picture
+     - rate weight, stable while passes run
 
-A pass is 16 rows from ``cur_first`` to ``cur_last``, which may come with gaps. The spine sends a
+A pass is 16 rows from ``cur_first`` to ``cur_last``, which may come with gaps. A change of ``cfg_``
+takes effect in the tile 2 to 3 cycles later. The spine sends a
 beat to a tile only while the tile has at least two free landing entries, counted from its credits.
 The tile writes at most one group a cycle and never into a bank that the search reads in that cycle.
 All tiles receive the same rows and produce their ``best_valid`` pulses in the same cycle.

@@ -71,8 +71,9 @@ Software writes the reference lists of the next picture over AHB-Lite into the s
 double-buffered list set and then sets the commit bit. The encoder sends current blocks in raster
 order. Each block is 16 rows of 16 pixels with one search center per list, and a block position can
 be sent several times (one pass each). The first block of a picture carries the picture-start flag.
-At that block the spine waits until the commit bit is set and no pass is in flight, switches the
-lists, and assigns the pictures of the new lists to tiles.
+At that block the spine waits until the commit bit is set and no pass or refill is in flight,
+switches the lists, and assigns the pictures of the new lists to tiles. The first block after a core
+reset is handled in the same way, whether or not it carries the flag.
 
 For each block position, the prefetch engines keep the tiles' windows filled ahead of the block. The
 row scoreboard holds back each refill until the sibling cores have reconstructed the rows it reads.
@@ -147,6 +148,19 @@ accumulator starts at its rate term and adds one row's SAD a cycle. After the 16
 cost. A picture that is in both lists is searched once around its L0 center, and its L1 lane costs
 those same candidates against the L1 predictor.
 
+The tile forms the rate from a table instead of multiplying each candidate's bit count by lambda.
+Since se_bits(v) = 2 bitlen(abs(v)) + 1, where bitlen is the number of significant bits, each of the
+three terms is lambda (2m + 1) for a small m. The tile keeps a registered table
+T[m] = lambda (2m + 1) for m = 0 to 11 and adds three entries:
+
+.. code-block:: text
+
+   rate_L = T[bitlen |dx - pxL|] + T[bitlen |dy - pyL|] + T[floor(log2(ref_idx_L + 1))]
+
+This equals the formula above. The rates of both lanes are computed four candidates a cycle during
+cycles 2 to 6 after the first row reaches the tile's input register, and are ready before the first
+row's SAD reaches the accumulators.
+
 The cost is 17 bits wide and never saturates. The SAD is at most 256 x 255 = 65,280. The vector
 differences are at most 624 in magnitude (a vector within -112 to 112 against a center within
 -512 to 511), which gives at most 21 bits each, and a reference index of 7 gives 7 bits. The rate
@@ -189,17 +203,23 @@ the picture.
 Landing buffer
 --------------
 
-Each tile has a landing buffer of 16 group entries. It takes one beat (two groups) at a time and
-writes one group a cycle to its bank, in any cycle in which the search does not read that bank. Each
-group written returns a credit (``fill_credit`` with its pair) to the spine, which sends a beat to a
-tile only while the tile has at least two free entries. A tile therefore drains half a beat a cycle,
-and consecutive bursts must go to different tiles for the memory port to run at one beat a cycle
-(Prefetch engines and arbiter). A read and a write do not meet on one bank.
+Each tile has a landing buffer of 16 group entries behind a fill input register. A beat's low half
+(group slot 2 ``fill_pair``) goes to the lowest free entry and its high half to the highest free
+entry. Each cycle one entry is granted the write port, round-robin among the entries whose bank the
+search leaves free in the next cycle, and writes its group to the bank in that cycle. Each group
+written returns a credit (``fill_credit`` with its pair). The earliest credit comes 3 edges after the
+fill input register takes the beat.
+
+The spine sends a beat to a tile only while it counts at least two free entries in that tile. A tile
+therefore drains half a beat a cycle, and consecutive bursts must go to different tiles for the
+memory port to run at one beat a cycle (Prefetch engines and arbiter). A read and a write never meet
+on one bank.
 
 Tile pipeline
 -------------
 
-The edges below count from the spine's west input register (edge 0, Latency).
+The edges below count from the tile's input register (E0). The tile's input register takes a row 2
+edges after the spine's west input register (Latency).
 
 .. list-table::
    :header-rows: 1
@@ -207,33 +227,49 @@ The edges below count from the spine's west input register (edge 0, Latency).
 
    * - Edge
      - Stage
-   * - 2
+   * - E0
      - tile input register (``cur_``)
-   * - 3
-     - window read address (group columns, clamps, bank words)
-   * - 4
-     - SRAM read
-   * - 5
-     - 48-to-31 pixel alignment with edge replication
-   * - 6
-     - absolute differences
-   * - 7
-     - 16-to-2 carry-save compression per candidate
-   * - 8
-     - accumulation in two cost lanes (final cost after row 15)
-   * - 9 to 10
-     - two-level minimum select, ``best_`` output register
+   * - E1
+     - unclamped row and the three group columns
+   * - E2
+     - row and column clamp, slots, banks to read
+   * - E3
+     - per-bank read address and the landing buffer's write grant, SRAM read in the next cycle
+   * - E4
+     - SRAM read data
+   * - E5
+     - group register (the three groups, routed from their banks)
+   * - E6
+     - edge replication and 48-to-31 pixel alignment
+   * - E7
+     - absolute differences and the first 3:2 compression level
+   * - E8
+     - rest of the compression
+   * - E9
+     - accumulators of both cost lanes (final cost after row 15)
+   * - E10
+     - best of each group of four candidates
+   * - E11
+     - ``best_`` output register
 
-The current row waits at edges 3 to 5 for its window data, because the search center arrives with
-the first row. The tile's latency from its input register to its output register is fixed and equal
-in all tiles, and the eight ``best_valid`` pulses arrive in one cycle. It is 8 edges in the plan and
-may grow to 12 (Latency). The SRAM read and the alignment use about 650 of the 709 ps (estimate,
-typical-only SRAM model). The read data may therefore be registered before the alignment at the cost
-of one edge.
+The current row is delayed to meet its aligned window row at E6. The tile's latency from its input
+register to its output register is 11 edges in every tile, so the eight ``best_valid`` pulses arrive
+in one cycle. The read data are registered at E5 before the alignment, and the compression is split
+over E7 and E8, because the SRAM read with the alignment (about 650 of 709 ps, estimate on the
+typical-only SRAM model) and the 16-to-2 compression were too tight for one cycle each.
 
-The tile has no backpressure and processes rows as they arrive. Its clock gates stop the SAD
-pipeline while no pass runs and clock each landing entry only when it is written. The tile's reset
-arrives from a spine register and is registered once more inside the tile.
+``cur_in_l0``, ``cur_in_l1``, ``cur_ref_l0`` and ``cur_ref_l1``, like the block fields, are sampled
+only with ``cur_first``, and list membership then follows every row of the pass. ``cfg_`` is
+registered as it arrives and then once more as width - 1 and height - 1, so a change takes effect 2
+to 3 cycles later. It must be stable while passes run. ``best_l0_valid`` and ``best_l1_valid`` are
+reset and hold their value between ``best_valid`` pulses. The costs and columns are data and are not
+reset.
+
+The tile has no backpressure and processes rows as they arrive. Each pipeline stage is clock-gated by
+the previous stage's row valid, and each cost lane's accumulators also by the pass's membership in
+that lane's list. The pass registers load only with the first row, and each landing entry is clocked
+only when it is written. The tile's reset is one register loaded from ``~rst_n``. The spine drives
+``rst_n`` from a register and holds it high during shift.
 
 
 Spine units
@@ -242,38 +278,49 @@ Spine units
 Input and broadcast
 -------------------
 
-``cb_`` rows are registered at the west edge. The input unit clamps the centers, computes the slot
-base, and asks the window cache whether the block can be accepted. The block is accepted only as a
-whole, when the window cache answers ready for its position and a result queue entry is reserved for
-it. The decision takes two cycles, which a two-row skid buffer behind the registered ``cb_ready``
-covers. Once accepted, all rows of the block are taken, and consecutive blocks follow with no idle
-cycle when the windows are ready.
+``cb_`` rows are registered at the west edge. The block fields are registered as they arrive, at
+the edge that takes the first row (edge 0), and the centers are clamped at edge 1, so the first row
+moves on no earlier than edge 2. The input unit presents the waiting block's position to the window cache
+(``pos_valid``, ``pos_block_x``, ``pos_block_y``, ``pos_pic_start``) and holds it until the block is
+accepted.
 
-Rows go to the tiles' ``cur_`` pins through one register in the middle of the spine. With the first
-row the broadcast carries the block position, slot base, clamped and supplied centers, and each
-tile's list membership and reference indices taken from the active list set at acceptance. The spine
-also drives ``cfg_`` from PIC_SIZE and LAMBDA, and each tile's reset from a register.
+A block is accepted when its first row leaves the skid buffer, which it does in a cycle with
+``pos_valid``, ``pos_ready`` and a free result entry. Behind the registered ``cb_ready``, the input
+register and two skid entries take up to three rows of a waiting block before ``cb_ready`` drops.
+Once a block is accepted, ``cb_ready`` does not drop again for that block, and its rows leave one a
+cycle as they arrive. The input unit presents a block's position only from the edge that takes its
+first row, and ``pos_ready`` rises at the earliest on the fourth edge after that (Window state and
+acceptance), also for another pass at the same position. Every block therefore waits a few cycles
+before it is accepted, while the input register and the skid buffer take its first rows and
+``cb_ready`` then drops. This costs about two cycles a pass at the port (Throughput).
+
+Rows go to the tiles' ``cur_`` pins through one broadcast register in the middle of the spine. With
+the first row the broadcast carries the block position, slot base, clamped and supplied centers, and
+each tile's list membership and reference indices taken from the active list set at acceptance. The
+spine also drives ``cfg_`` from PIC_SIZE and LAMBDA through a register, and each tile's reset from a
+register.
 
 Slot map and list switch
 ------------------------
 
 The list set is double-buffered. Software writes the shadow half (LIST_LEN, L0_ENTRY, L1_ENTRY) and
-sets COMMIT. A picture-start block is held until COMMIT is 1 and no pass is in flight. The switch
-then copies the shadow set to the active set, clears COMMIT, marks all window pairs invalid (the new
-picture starts at block row 0), and assigns tiles. An accepted pass carries its tiles' list
-membership and reference indices until its result leaves, and a switch cannot reach a pass in
-flight.
+sets COMMIT. A LIST_LEN field above 8 is stored as 8. A COMMIT write of 1 sets the commit bit at once
+and starts a check of the shadow set, which steps through the 16 entries in 16 cycles and counts the
+distinct pictures (buffer and tag). If there are more than eight, the check clears the commit bit
+and sets STATUS.list_error, and a picture-start block waits for a good commit, which clears
+list_error. Shadow list writes and COMMIT writes are ignored while the commit bit is set or the
+check runs.
 
-A COMMIT write is checked when it arrives. If the shadow set names more than eight distinct buffers,
-or a list length is above 8, the commit is refused. STATUS.list_error is then set, the commit bit
-stays 0, and a picture-start block waits for a good commit, which clears list_error.
+A picture-start block is held until the check has passed and no pass and no refill is in flight. The
+switch then copies the shadow set to the active set, clears the commit bit, clears every window
+(the new picture starts at block row 0), and assigns tiles. The assignment is made at the switch
+from the slot map as it stands then. An accepted pass carries its tiles' list membership and
+reference indices until its result leaves, and a switch cannot reach a pass in flight.
 
-A picture is identified by its buffer index and tag. At a switch the pictures of the new set are
-taken in list order (L0 entries, then L1 entries), each buffer once, and assigned as follows:
+A picture is identified by its buffer index and tag. At a switch the distinct pictures of the new
+set are taken in list order (L0 entries, then L1 entries) and assigned as follows:
 
 #. A picture whose buffer and tag match a resident keeps that tile.
-#. A new picture takes the tile that holds its buffer with another tag, if there is one. A
-   buffer is thus resident at most once.
 #. Otherwise it takes the empty tile with the lowest index.
 #. Otherwise it replaces a resident that the new set does not name: the highest temporal layer
    first, then the one assigned earliest, then the lowest tile index.
@@ -281,51 +328,96 @@ taken in list order (L0 entries, then L1 entries), each buffer once, and assigne
 Entries that name one buffer describe one picture and must agree in tag, temporal layer and complete
 flag, and a list names a buffer at most once. A picture that is in both lists uses one tile. A
 resident that the new set does not name stays resident, with no refills and no cost lanes, until it
-is replaced. A core reset empties all tiles.
+is replaced or dropped. It is dropped when a row-done message or a BUF_ROWS write names its buffer
+with another tag. Until then a reused buffer can be resident under its old tag as well as its new
+one. Software reuses a buffer only after that buffer's earlier row-done messages have been taken, so
+a tag that returns to an old value is still seen as a change. A core reset empties all tiles.
 
 Row scoreboard
 --------------
 
 The scoreboard keeps a tag and a completed row count for each of the 16 picture buffers, whether or
 not the buffer is resident, so a row-done message that comes before its picture has a tile is kept.
-A message with the buffer's tag replaces the count. A message with another tag sets the new tag and
-restarts the count from the message. A reused buffer therefore cannot release a refill from its
-previous picture. BUF_ROWS writes set a buffer's tag and count directly, which restores the
-scoreboard after a core reset.
+A message is registered before it updates the table. A message with the buffer's stored tag keeps
+the larger of the two counts. A message with another tag sets the new tag and restarts the count
+from the message, so a reused buffer cannot release a refill from its previous picture. A BUF_ROWS
+write sets a buffer's tag and count directly, which restores the scoreboard after a core reset, and
+wins over a message that updates the same buffer in the same cycle. ``rowdone_ready`` is high
+whenever the core domain is out of reset.
 
-A burst reads rows y0 = 8 ty to y1 = min(8 ty + 7, H - 1) of one picture. It is released when the
-buffer's tag equals the picture's tag and the count has reached min(y1 + MARGIN + 1, H), or when the
-picture's list entry has its complete flag set. The cap at H lets the bottom rows of a picture be
-released once the whole picture is reconstructed. MARGIN is the loop-filter margin, 8 rows at reset.
+A tile's refill of one pair is released as a whole. The pair reads picture rows up to y1, its last
+window row inside the picture, and is released when the buffer's tag equals the picture's tag and
+
+.. code-block:: text
+
+   count > min(y1 + MARGIN, H - 1)
+
+or when the picture's list entry has its complete flag set. The cap at H - 1 lets the bottom rows of
+a picture be released once the whole picture is reconstructed. MARGIN is the loop-filter margin, 8
+rows at reset. The scoreboard evaluates one tile a cycle in turn, and a BUF_ROWS or MARGIN read takes
+the table's read port for a cycle and delays the turn. A change to a buffer's entry withdraws the
+release of every tile that holds that buffer for one cycle, so no burst is issued on a release that
+the new entry would not give.
 
 Prefetch engines and arbiter
 ----------------------------
 
-Each tile has a prefetch engine that requests, in running order, the pairs that its window needs
-ahead of the waiting block's position. A pair slot is requested only when it is free, that is when
-its previous pair has been written completely and all accepted passes that read it have left the
-tile. A pair of block row by is up to eight bursts, one for each 8-row band ty of its window rows
-inside the picture.
-
 Reference pictures lie in memory in 32 x 8 pixel tiles of 256 bytes in raster order. One burst is
-one memory tile and one 8-beat INCR transfer (Divot-ME interface, Memory port). The bottom band of a
-picture whose height is not a multiple of 8 also brings rows beyond H - 1 from the padding of the
-buffer's last tile row. Those rows are written to the window but not read.
+one memory tile and one 8-beat INCR transfer (Divot-ME interface, Memory port). A pair of block row
+by is up to eight bursts, one for each band ty = 2 by - 3 to 2 by + 4 that lies inside the picture.
+The bottom band of a picture whose height is not a multiple of 8 also brings rows beyond H - 1 from
+the padding of the buffer's last tile row. Those rows are written to the window but not read.
 
-The arbiter issues, among the bursts that the scoreboard has released and whose slot is free, the
-one with the lowest key (block step at which its pair is first searched, band ty), ties to the
-lowest tile. All tiles in a list share the block position, and bursts of one pair therefore
-interleave over the tiles band by band. This is needed because a tile's landing buffer drains only
-half a beat a cycle. At least 20 bursts can be outstanding, which covers 150 cycles of memory
-latency at one beat a cycle. A tag queue gives each returning beat its tile, slot pair and window
-row, in issue order.
+One claim cursor serves all tiles. It runs over the pairs in raster order of the running pair index,
+from the first searched pair of the waiting block up to eight pairs ahead, and holds which pair each
+slot pair holds (the same in every tile). It claims a pair into its slot in every tile at once, once
+every tile has issued and written the slot's previous pair and no pass in flight reads the slot. It
+never claims in a cycle that issues a burst, so nothing of the previous pair lands after the claim.
+If the waiting block's position leaves the cursor behind or more than eight pairs short, the cursor
+restarts at the first searched pair.
 
-The window cache keeps, for each tile and slot pair, the running pair index and block row that it
-holds, the groups written, a valid bit set when all groups are written, and the number of accepted
-passes that read it. A block is ready when the list switch is done (for a picture-start block) and
-each tile in a list holds, valid for this block row, all in-picture pairs among the block's seven
-searched pairs. A refill that completes after a list switch does not make its pair valid for the new
-picture.
+Each tile has a lane that issues the bursts of its claimed pairs, band by band from the top, once the
+scoreboard has released the pair for that tile. A burst's deadline is the pair's distance from the
+window base, then the burst's index within the pair. A tree of three registered levels picks the
+earliest deadline, ties to the lower tile. Because the tree's result is three edges old, the grant is
+checked against the winner's present request. All tiles in a list share the block position, so the
+bursts of one pair interleave over the tiles band by band, which the landing buffer's drain of half a
+beat a cycle needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Queue
+     - Depth
+   * - tag queue (bursts requested and not yet fully returned)
+     - 24 bursts
+   * - address queue ahead of ``m_axi_arvalid``
+     - 4 requests
+   * - read-data slice behind ``m_axi_rready``
+     - 2 beats
+   * - passes in flight
+     - 8
+
+The tag queue covers a memory latency of about 180 cycles at one beat a cycle. The tag queue gives
+each returning beat its tile, slot pair and window row, in issue order. The refill data go to all
+tiles as one 256-bit broadcast (``fill_data``), with ``fill_valid``, ``fill_row`` and ``fill_pair``
+for each tile.
+
+Window state and acceptance
+---------------------------
+
+Each tile's lane keeps, for each slot pair, the bursts not yet issued and the groups not yet written.
+A block is ready when the list switch is done (for a picture-start block or the first block after a
+core reset) and each tile in a list holds, complete and for this block row, all in-picture pairs
+among the block's seven searched pairs. The accept reads this pair state through registers, and a
+refill completes into the pair state one edge after its last credit.
+
+``pos_ready`` is registered. The position register, the window register and the tile ready registers
+take an edge each, and the position must be seen unchanged for two edges, so ``pos_ready`` rises at
+the earliest on the fourth edge after a new position appears. It is low for at least three cycles
+after each ``pass_accept``, and while eight passes are in flight. A pass stays in flight, and holds
+the slot pairs it reads, until its ``best_`` results enter the merge.
 
 Memory port
 -----------
@@ -334,41 +426,54 @@ The AXI4 read master issues 8-beat bursts on one ID, with register slices on ``a
 ``rready``. ``rready`` follows the landing credits of the tile that the next beat belongs to, so no
 beat is dropped. A nonzero ``rresp`` or an ``rlast`` that disagrees with the design's own beat count
 sets the sticky STATUS.axi_error. The beat is still written, and bursts are delimited by the beat
-count.
+count. A beat that arrives with no burst in the tag queue is dropped and also sets axi_error.
 
 Merge and result queue
 ----------------------
 
-The eight tiles' ``best_`` outputs are registered in the spine and compared per list in two levels,
-a four-way minimum over each row of tiles and then a two-way minimum, counting only the tiles in
-that list. The lowest cost wins, ties to the lowest reference index. The vector of the winner is
-(cxc - 8 + j, cyc), where (cxc, cyc) is the clamped center that the tile searched around, which is
-the L0 center if its picture is in L0 even for the L1 result. A list with no entries reports
-list-valid 0 with zero fields. The result enters a four-entry queue at the east edge that drives
-``res_``. An entry is reserved when a block is accepted. The pass counts as in flight for the window
-cache until its ``best_`` results are taken by the merge.
+The eight tiles' ``best_`` outputs are registered in the spine (merge input register). The first
+level forms each tile's vector and finds the best of the west group (tiles 0, 1, 4, 5) and of the
+east group (tiles 2, 3, 6, 7) per list. The second level compares the two and writes the result
+straight into the result queue. Both levels compare the key {absent, cost, reference index}, where
+absent is 1 for a tile whose picture is not in that list, so the lowest cost wins and ties go to the
+lowest reference index.
+
+The vector of a tile is (cxc - 8 + j, cyc), where (cxc, cyc) is the clamped center that the tile
+searched around, which is the L0 center if its picture is in L0 even for the L1 result. The clamped
+centers and reference indices of each pass are kept in a four-entry store, written as the pass's
+first row leaves the broadcast register and read when its results arrive. A list with no entries
+reports list-valid 0 with zero fields.
+
+The result queue is a four-entry store and an output register that drives ``res_``. ``res_ready``
+reaches only the output register's enable, its valid bit and the read pointer. An entry is reserved
+when a block is accepted and freed when its result is taken, and at most four blocks hold one.
 
 Through-bus
 -----------
 
 ``recon_in_`` passes two register stages and leaves as ``recon_out_`` exactly two cycles later. The
-first stage stands within about 50 um of the west edge, and the second about 150 um from the east
-edge, which gives the long middle segment a whole cycle. The stages are not retimed, and the valid
-bits are not gated. The first data stage is clock-gated by ``recon_in_valid`` and the second by the
-first stage's valid bit, so a lone beat still leaves after two cycles and the data are held while
-valid is low.
+first stage stands within 50 um of the west edge, and the second 140 to 160 um from the east edge,
+which gives the long middle segment a whole cycle. The stages are not retimed, and the valid bits
+are not gated. The first data stage is clock-gated by ``recon_in_valid`` and the second by the first
+stage's valid bit, so a lone beat still leaves after two cycles and the data are held while valid is
+low.
 
 Register block and clock crossing
 ---------------------------------
 
 The AHB-Lite slave runs on ``hclk``. All registers are in the core domain and are reached through a
 four-phase request and acknowledge handshake with held data. The core end drives a one-cycle strobe
-on the core register bus, and each unit answers its own addresses in the next cycle. Each end sees
-the other domain's reset through a synchronizer and abandons a transfer cleanly. An access is done
-once or not at all. The AHB address capture and ``ahb_hreadyout`` take ``hresetn`` directly as a
-synchronous reset. An address phase in the first cycle after ``hresetn`` rises is therefore
-captured. Its data phase is extended until the register logic is out of reset and the core transfer
-has completed.
+on the core register bus, and each unit answers its own addresses in the next cycle. The answers
+are ORed. Each end sees the other domain's reset through a synchronizer and abandons a transfer
+cleanly. The AHB address capture and ``ahb_hreadyout`` take ``hresetn`` directly as a synchronous
+reset. An address phase in the first cycle after ``hresetn`` rises is therefore captured. Its data
+phase is extended until the register logic is out of reset and the core transfer has completed.
+
+The slave ignores ``ahb_haddr[1:0]`` and serves SEQ like NONSEQ. ``ahb_hrdata`` changes only at the
+end of a read and is not reset. An access gets ERROR while the fabric end sees the core domain in
+reset, which includes the first ``hclk`` cycle after ``rst_n`` rises. An access that the core reset
+catches in flight ends with ERROR, or with OKAY and, for a read, the data from before the reset. A
+fabric reset drops a transfer in flight, and a write may or may not have reached the core.
 
 
 Latency
@@ -387,18 +492,17 @@ port.
      - last row in the west input register
    * - 1
      - broadcast register in the spine
-   * - 2 to 10
-     - tile (Search tile, Tile pipeline)
-   * - 11
-     - merge input register
-   * - 12 to 13
-     - per-list compare, vector
+   * - 2 to 13
+     - tile, E0 to E11 (Tile pipeline)
    * - 14
-     - result queue output, ``res_valid``
+     - merge input register
+   * - 15
+     - merge first level, west and east groups
+   * - 16
+     - merge second level into the result queue's output register, ``res_valid``
 
-The plan gives 14 edges and leaves 4 of the allowed 18 for stages that placement may call for. The
-tile may use them (up to 12 edges from its input register to its output register), and the spine's
-parts before and after the tile are fixed at 2 and 4 edges. The bound holds while ``res_ready`` is
+A last row that finds a row waiting ahead of it in the skid buffer leaves one edge later. The
+testbench measures 16 to 17 edges against the limit of 18. The bound holds while ``res_ready`` is
 high.
 
 
@@ -436,7 +540,7 @@ refills keep up when
 where D is about 30 cycles for the pass to leave, the request, the register slices and the last
 landing write (estimate). Without latency that is 16 passes. At L = 150 it is 22 passes. The
 sustained workload uses 24 passes a position, which keeps the port two-thirds busy and leaves about
-76 cycles of slack a slide. It runs at 16 cycles a pass.
+76 cycles of slack a slide at 16 cycles a pass.
 
 A row turn costs no extra port bandwidth. The running pair index puts the next row's first four
 pairs into the slots beyond the right edge during the row's last four pair positions, and the next
@@ -447,7 +551,7 @@ window rows, which the row scoreboard decides and this figure does not include.
 
 At a picture start the windows are empty. The first block waits for four pairs in each tile in a
 list (2,048 beats for eight tiles), about 2,048 + L + D cycles, after the list switch has waited for
-the passes in flight to leave. Pictures at the top and bottom block rows need fewer bands.
+the passes and refills in flight. Pictures at the top and bottom block rows need fewer bands.
 
 The testbench reports the mean cycles per pass of the sustained workload, with ``res_ready`` held
 high. It is measured at the result port as (t_last - t_first) / (N - 1), where t_first and t_last
@@ -455,25 +559,57 @@ are the cycles of a picture's first and last ``res_valid`` and N is the number o
 leaves out the picture-start fill, which lies before the first pass, and includes the row turns.
 The limit is 16.0.
 
+The workload run of the testbench on the present RTL measured 18.04 cycles a pass, which misses the
+limit. That run counts at the ``cb_`` port instead, 15,570 cycles from the first row of its first
+pass to the last row of its 864th. The cause is the wait for ``pos_ready`` at every block (Input
+and broadcast). The same run reported wrong results for 499 passes, so the figure is provisional.
+Its result latency was 17 edges and its row-turn stall 0 cycles.
+
 
 Resets
 ======
 
 Each domain synchronizes both the assertion and the release of its reset through two plain
-flip-flops. The registered reset drives the logic's synchronous resets and gates the domain's ready
-and valid outputs, which therefore change only at a clock edge. A domain is in reset from the second
-edge after its reset input falls to the second edge after it rises, and no port accepts or offers a
-transfer in that time. The tiles receive the core reset through one spine register and one tile
-register, two edges after the spine. Rows accepted in the first cycle after the spine leaves reset
-reach the tiles' input registers two edges later, after the tiles have left reset. Both clocks must
-run while either reset is asserted.
+flip-flops. In the core domain the synchronizer feeds six registered copies, all loaded at the same
+edge, so every unit enters and leaves reset together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Copy
+     - Drives
+   * - west
+     - ``cb_ready``, the input unit, the first through-bus stage
+   * - east
+     - ``res_valid``, ``recon_out_valid``, the result queue, the second through-bus stage
+   * - memory
+     - ``m_axi_arvalid`` and ``m_axi_rready``
+   * - south
+     - ``rowdone_ready``
+   * - spine
+     - the broadcast, the merge, the register block and the tiles' ``rst_n`` register
+   * - cache
+     - the window cache
+
+Each copy drives its units' synchronous resets and gates their ready and valid outputs, which
+therefore change only at a clock edge. The core domain is in reset from the third ``clk`` edge after
+``rst_n`` falls to the third edge after it rises, and no port accepts or offers a transfer in that
+time. A transfer taken in the three cycles after ``rst_n`` falls is lost, and the minimum reset
+length covers it. The tiles' logic follows two edges later, through the spine's register and the
+tile's own. Rows accepted in the first cycle after the spine leaves reset reach the tiles' input
+registers after the tiles have left reset. The fabric domain is in reset from the second ``hclk``
+edge after ``hresetn`` falls to the second after it rises, except for the AHB address capture and
+``ahb_hreadyout`` (Register block and clock crossing). Both clocks must run while either reset is
+asserted.
 
 Only control state is reset (valid bits, counters, pointers, registers of the register map). Wide
-data registers and SRAM contents are not, and the window pairs are invalid after a core reset. A reset of the core domain alone clears the search, the window cache and the registers, and the
-AHB slave meanwhile answers core register accesses with ERROR. A reset of the fabric domain alone
-clears only the AHB slave and its end of the handshake, and the search goes on. When both are
-asserted together they may be released in either order. What each reset does at the ports is given
-in Divot-ME interface, Resets.
+data registers and SRAM contents are not, and the window pairs are invalid after a core reset. A
+reset of the core domain alone clears the search, the window cache and the registers, and the AHB
+slave meanwhile answers core register accesses with ERROR. A reset of the fabric domain alone clears
+only the AHB slave and its end of the handshake, and the search goes on. When both are asserted
+together they may be released in either order. What each reset does at the ports is given in
+Divot-ME interface, Resets.
 
 The minimum lengths follow from the handshake between the domains. The numbers below are edges of
 the named clock.
@@ -485,8 +621,8 @@ the named clock.
    * - Step
      - ``clk``
      - ``hclk``
-   * - core reset reaches the spine (synchronizer)
-     - 2
+   * - core reset reaches the spine (synchronizer and copy)
+     - 3
      -
    * - core reset reaches the tile logic
      - 2
@@ -500,8 +636,8 @@ the named clock.
    * - core end sees the request low before it leaves reset
      - 3
      -
-   * - core reset, total (10 ns + 7 x 709 ps at nominal clocks)
-     - 7
+   * - core reset, total (10 ns + 8 x 709 ps at nominal clocks)
+     - 8
      - 4
    * - core end sees the fabric reset and drops its acknowledge
      - 4
@@ -513,7 +649,7 @@ the named clock.
      - 4
      - 3
 
-The longer total is 15 ns at nominal clocks. Both resets are given the same minimum of 32 ``clk``
+The longer total is 15.7 ns at nominal clocks. Both resets are given the same minimum of 32 ``clk``
 cycles and 8 ``hclk`` cycles (22.7 ns and 20 ns at nominal clocks). A reset that meets both counts
 is at least four thirds of either total at any ratio of the two clocks, and one rule serves both
 resets. The lengths stand in Divot-ME interface, Resets.
@@ -524,9 +660,9 @@ Scan and clock gating
 
 All flip-flops except the reset synchronizers are scan flip-flops (SDFH), and the logic uses
 synchronous resets. The kit has no scan flip-flop with an asynchronous reset. The synchronizers are
-therefore plain flip-flops, and ``scan_en`` holds their outputs inactive during shift. The kit's
-scan flip-flop has only an inverted output, and a chain inverts at each stage. No chain ends on a
-synchronizer's first stage.
+therefore plain flip-flops, and ``scan_en`` holds their outputs and the spine's reset copies
+inactive during shift. The kit's scan flip-flop has only an inverted output, and a chain inverts at
+each stage. No chain ends on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
@@ -535,27 +671,32 @@ synchronizer's first stage.
    * - Chains
      - Content
    * - tile, 0 to 7
-     - the tile's registers, balanced by location after a first placement
+     - the tile's registers, about 1,015 flip-flops each, stitched by location after a first global
+       placement
    * - top, k = 0 to 15 (``clk``)
      - ``scan_in[k]``, tile k div 2 chains 4 (k mod 2) to 4 (k mod 2) + 3 in series, then a
        sixteenth of the spine's ``clk`` registers, ``scan_out[k]``
    * - top, 16 (``hclk``)
      - the fabric domain's registers
 
-Chains are stitched after placement, and the RTL ties the scan outputs low. A shift simulation
-through all chains of the stitched netlists checks them.
+Chains are stitched after placement. In the RTL the tile ties its scan outputs low, the top takes
+``scan_out[k]`` from the fourth tile chain of chain k (tile chain 4 (k mod 2) + 3), and
+``scan_out[16]`` is tied low. A shift simulation through all chains of the stitched netlists checks
+them.
 
 Clock gates are the kit's ICG cell behind a wrapper, with the test enable tied to ``scan_en``. All
-gates pass the clock in shift. They gate the SAD pipeline while no pass runs, the landing buffer
-entries, the two through-bus data stages and the register block. SRAMs, clock gates and
+gates pass the clock in shift. In the tile they gate each pipeline stage by the previous stage's row
+valid, the cost lanes also by list membership, the pass registers, and each landing entry. In the
+spine they gate the two through-bus data stages and the register block, whose gate covers the core
+register bus address and data, PIC_SIZE, LAMBDA and the returned read data. SRAMs, clock gates and
 synchronizers each stand behind a wrapper module.
 
 
 Floorplan
 =========
 
-The first outline follows from the estimates and is corrected at RTL freeze from the synthesized
-area.
+The outline is set from the synthesized area. The figures of the top below are from the first
+placed trial of the top, which is being reworked.
 
 .. list-table::
    :header-rows: 1
@@ -564,13 +705,13 @@ area.
    * - Item
      - Value
    * - Tile
-     - about 148 x 106 um, 62% utilization
+     - 164.0 x 116.6 um (3,037 sites by 432 rows), sized for 62% utilization
    * - Channels between tiles in a row
-     - 10 um, plain
+     - 10.26 um in the first placed trial, plain, blocked for cells
    * - Spine
-     - full width, 100 um tall
+     - full width, 99.9 um tall (370 rows), the only rows of the top
    * - Block
-     - about 622 x 312 um (1.99 : 1)
+     - 686.1 x 333.2 um (2.06 : 1) in the first placed trial
    * - North row (``u_tile0`` to ``u_tile3``, west to east)
      - R0, pins on the south edge
    * - South row (``u_tile4`` to ``u_tile7``, west to east)
@@ -580,26 +721,24 @@ Tile outline
 ------------
 
 Utilization counts the standard cells with taps and the SRAMs over the core of the routed tile. An
-SRAM is 16.72 x 84.0 um, and four take 5,618 um2. The cells are taken at about 0.114 um2 each on
-average (a fifth scan flip-flops at 0.36 um2, the rest about 0.05 um2), which gives 4,100 um2 for
-36,000 cells (estimate). At 62% the tile is 9,720 / 0.62 = 15,680 um2.
+SRAM is 16.72 x 84.0 um, and four take 5,618 um2. The core is sized from the synthesized cell area,
+with every flip-flop counted at its scan size, plus the SRAMs and the taps, divided by 0.62, at the
+planned 148 : 106 shape. It is then made at least 16 um taller than an SRAM, for the interface
+registers and a tapped row area, and rounded to whole sites (0.054 um) and an even number of rows
+(0.27 um), so that the MX copies keep their rails. The rails stop 10 sites short of each side edge.
 
-The SRAMs stand upright along the tile's outer edge (north in R0), with their pin edges (M4) facing
-the tile's logic. They set the height at 84 um plus a 22 um band along the spine edge for the
-interface registers, about 106 um, and the area then gives a width of about 148 um. The outline is a
-whole number of sites (0.054 um) and an even number of rows (0.27 um), so that the MX copies keep
-their rails, for example 2,740 sites by 392 rows (147.96 x 105.84 um).
-
-The tile's pins lie on M5 along its spine edge, in the order of the spine's buses (``cur_``,
-``fill_``, ``best_``, ``cfg_``, ``scan_``, with ``clk`` and ``rst_n`` in the middle). Both rows then
-line up with the spine. About 600 pins take 39% of the edge at every second M5 track.
+The four SRAMs stand upright against the tile's north edge (R0 view), in the orientations MY, R0,
+MY and R0 from west to east. The middle two stand back to back, so that the pin edges face two
+logic columns of about 48 um. The interface registers lie along the south edge. The tile's 603 signal
+pins lie on M5 along the south edge in the order of the spine's buses (``cur_``, ``fill_``,
+``best_``, ``cfg_``, ``scan_``), with ``clk`` and ``rst_n`` in the middle. Both rows then line up
+with the spine. The tile routes signals on M2 to M6 and its clock on M4 to M6.
 
 Spine height
 ------------
 
-The spine is sized by its horizontal wiring, not its logic. Its buses, counted at full width, are
-taken as the load of its busiest cut, which is an upper bound because no single cut carries all of
-them.
+The spine is sized by its horizontal wiring, not its logic. Its buses, counted at full width, were
+taken as the load of its busiest cut.
 
 .. list-table::
    :header-rows: 1
@@ -624,23 +763,55 @@ them.
 
 M4 (0.048 um pitch) and M6 (0.064 um) run west to east and give 2,083 and 1,562 tracks in 100 um,
 3,645 together. The M6 power straps take about 220, which leaves 3,425, and the router's 25% reserve
-leaves 2,570. The cut is then 64% full, which leaves room for the spine's local nets and the rev B
-ECO. At the earlier 70 um the same count gave about 91%. The tiles use M1 to M6, and the top crosses
-them only on M7, which runs north to south.
+leaves 2,570. The estimate was therefore 64% at the busiest cut.
+
+The first placed trial of the top found more. Its global route crosses the spine at x = 50 um with
+2,172 wires on M4 and M6, which is 81% of the 2,672 tracks left there after the reserve, and leaves
+4 wires of overflow on 4 gcell edges. Every other cut sampled at 50 um steps is at most 47% full.
+The cut at x = 50 um is the east edge of the first through-bus stage's region, where the through-bus,
+the broadcast and the refill fan-out start together. The spine's placement there is being reworked.
 
 Block outline
 -------------
 
-Four tiles and three 10 um channels give 4 x 148 + 30 = 622 um, and two tiles and the spine give
-2 x 106 + 100 = 312 um, a ratio of 1.99. The channels hold no logic. The middle channel of the south row
-carries ``clk`` from the south edge to the spine. The spine holds about 62,000 um2 for some
-3,400 um2 of logic, since its height is set by the tracks.
+The tile columns step by a whole multiple of 0.432 um, which is both a site and an M5 pitch, so that
+every tile's M5 pins land on the top's M5 tracks. The step is the smallest such multiple that is at
+least the tile width plus 10 um. The block is three steps and one tile wide and two tiles and the
+spine tall. The first placed trial was built on an earlier tile abstract 163.8 um wide, which gave
+174.096 um steps, 10.26 um channels and a block of 686.1 x 333.2 um. The present tile gives the same
+step, 10.10 um channels and 686.3 x 333.2 um.
+
+The top's core is the whole die. Standard-cell rows exist only in the spine, and the channels are
+blocked for cells. The middle channel of the south row carries ``clk`` from the south edge to the
+spine. Routing blockages on M1 to M6 cover each tile, except a 1 um strip along its pin edge and its
+M6 straps, where the top's M7 straps connect. The top routes signals on M2 to M7 and its clock on M4
+to M7.
+
+The spine's logic is placed in regions along its length, where W is the block width:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Logic
+     - Region (x from the west edge)
+   * - input unit
+     - 0 to 20 um
+   * - first through-bus stage
+     - 20 to 50 um
+   * - second through-bus stage
+     - W - 160 to W - 140 um
+   * - memory-port register slices
+     - W - 40 to W - 20 um, within 40 um of the spine's middle line
+   * - result queue
+     - W - 20 um to W
 
 Pins
 ----
 
-Side pins use M4 and M6. North and south pins use M7 and reach the spine over the tiles. Pin use
-counts every second track of the layers named.
+Side pins use M4 and M6 within the spine band. North and south pins use M7 on free tracks at least
+1 um from the M7 straps, and reach the spine over the tiles. Pin use counts every second track of
+the layers named.
 
 .. list-table::
    :header-rows: 1
@@ -667,17 +838,24 @@ counts every second track of the layers named.
      - above ``u_tile3``
      - 27%
    * - south
-     - ``ahb_`` (86), ``rowdone_`` (26), ``scan_`` (35), clocks and resets (4)
-     - over the south tiles, ``clk`` in the middle channel
+     - ``ahb_`` (86), ``hclk``, ``hresetn``, ``scan_`` (35)
+     - above ``u_tile4`` and ``u_tile5``
+     - low
+   * - south
+     - ``clk``
+     - channel between ``u_tile5`` and ``u_tile6``
+     -
+   * - south
+     - ``rowdone_`` (26), ``rst_n``
+     - above ``u_tile6`` and ``u_tile7``
      - low
 
-The memory port's registers, including the slices on ``arready`` and ``rready``, stand within about
-40 um of the middle of the east edge, next to the arbiter. In rev A the pins are about 230 um of
-wire away and the budget leaves 60% of the period (425 ps). In rev B they are within 40 um and the
-budget leaves 48% (340 ps). The same registers serve both revisions. The ``res_`` registers stand at
-the east edge and are closed in rev A against the rev B budget of 50%. The first through-bus stage
-and its clock gate stand within about 50 um of the west edge, and the input registers at the west
-edge.
+The memory port's registers, including the slices on ``arready`` and ``rready``, stand within 40 um
+of the middle of the east edge, next to the arbiter. In rev A the pins are about 230 um of wire away
+and the budget leaves 60% of the period (425 ps). In rev B they are within 40 um and the budget
+leaves 48% (340 ps). The same registers serve both revisions. The ``res_`` registers stand at the
+east edge and are closed in rev A against the rev B budget of 50%. The first through-bus stage and
+its clock gate stand within 50 um of the west edge, and the input registers at the west edge.
 
 
 Clock tree
@@ -716,10 +894,11 @@ is built.
 Power grid
 ==========
 
-Each level has M1 and M2 rails with M5 and M6 straps. The tile's supply pins are its M6 straps. The
-top adds M7 straps over the whole block, which join the tiles' M6 straps and the spine's grid. The
-M6 to M7 vias are spaced to the kit's via spacing rule. The block is fed from the parent's M8
-straps, taken as source points on the M7 straps every 40 um.
+Each level has M1 and M2 rails. The tile adds M5 straps of 0.12 um every 5.4 um and M6 straps of
+0.288 um every 10.8 um, and its M6 straps are its supply pins. The top adds M7 straps of 0.544 um at
+a pitch of 10.8 um for each net over the whole block, which join the tiles' M6 straps and the spine's
+grid. The M6 to M7 vias are placed at the kit's V6 cut pitch of 0.078 um. The block is fed from the
+parent's M8 straps, taken as source points on a 40 um grid, each on the nearest M7 strap of its net.
 
 The static drop is computed at the typical corner (0.70 V) with the sustained workload's activity.
 The levels' drops add, and the 2.5% limit is shared out.
@@ -751,8 +930,8 @@ outline, the RTL and all other pins are frozen, and one tile master still serves
 At most 4% of the top's instances and 2% of the tile's may be added or moved.
 
 Rev A prepares for it with the memory-port registers near the middle of the east edge, the ``res_``
-registers closed against 50%, the free 30 um east band, and the east spine's tracks at about 64%.
-The ECO is a script on the routed rev A top:
+registers closed against 50%, the free 30 um east band, and spare tracks in the east spine (at most
+47% of the tracks after the reserve at the cuts sampled in the first placed trial). The ECO is a script on the routed rev A top:
 
 #. Move the 316 ``m_axi_`` pins into the middle 30 um of the east edge on M4 and M6.
 #. Remove the routes between the old pins and the first registers, and route the new short
@@ -769,14 +948,168 @@ Both revisions are delivered.
 Protocol models
 ===============
 
-The window cache's ordering rules between the row scoreboard, the refill stream and the passes are
-model-checked in Murphi before its RTL is written. The message model covers row-done messages with
-tags, refill request and release, memory beats, pair valid and retire, pass accept and leave, the
-list switch with its commit bit, buffer reuse with a new tag, and a reset of the core domain alone
-followed by the restore writes. It runs at two tiles, two pairs and two pictures, and any message
-that a state does not expect is an error. The pipeline model follows the prefetch, arbiter and
-pass-accept pipeline cycle by cycle, since acceptance reads the pair state and refill completion
-writes it later. Both check ownership (one picture a tile, a pair written only while no pass that
-reads it is in flight), data (a pass reads only pairs valid for its picture and block row, from rows
-released for the right tag), order and freedom from deadlock. At this revision the models have not
-run, and no findings are listed here.
+The window cache's ordering rules between the row scoreboard, the slot map, the refill stream and the
+passes are model-checked in two Murphi models, ``model/wincache_messages.m`` and
+``model/wincache_pipeline.m``. ``make model`` compiles both with Rumur and runs them, and fails when
+a model reports an error or runs past five minutes.
+
+Models
+------
+
+The message model covers row-done messages with tags, the release of a refill by the scoreboard, one
+beat per burst in request order, pair valid and retire, pass accept and leave, the list switch with
+its commit, the reuse of a picture buffer with a new tag, and a reset of the core domain alone
+followed by BUF_ROWS restore writes. A message that the receiving state does not expect fails an
+assertion. It checks that:
+
+- a picture holds at most one tile, and a resident never keeps its tile across a reuse of its
+  buffer,
+- a slot pair is written only while no pass that reads it is in flight,
+- a beat lands only in the slot and tile that requested it, carries the requested picture, and
+  reads only rows that the scoreboard released under the picture's tag,
+- a pass is accepted only on pairs that are valid for its picture and block position, and they stay
+  valid until it leaves,
+- from every state a waiting block can still be accepted.
+
+The pipeline model is the pass-accept and prefetch pipeline, one rule firing per clock edge, with
+the RTL's registers and tables: the position register and its stability count, the window
+register, the tile ready registers and ``pos_ready``, the shared claim cursor, the pair held by each
+slot, each tile's lane (bursts not issued and groups not written by slot, work slot, step count,
+release register), the passes in flight, the arbiter's winner register, the tag queue and the
+registered landing credits. The accept reads the pair state through the ready registers, and a
+refill completes into the pair state one edge after its credit. It checks that an accepted pair
+stays valid while its pass is in flight, that no burst is issued for rows that the scoreboard has
+withdrawn, and that a waiting block can always be accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 14 8 12
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - messages
+     - 2 tiles, 2 slot pairs, 2 buffers, 2 tags, 3 positions
+     - 10,732,659
+     - 65,457,670
+     - 212 s
+     - no error
+   * - pipeline
+     - 2 tiles, 2 slot pairs, 3 positions, 2 bursts and 2 passes in flight
+     - 16,553
+     - 237,215
+     - 2 s
+     - no error
+
+Both runs use three threads. Each check was seen to fail on a variant of a model with one rule
+removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Model
+     - Variant
+     - Failure
+   * - messages
+     - resident dropped only when the scoreboard's own tag changes
+     - a resident kept its tile across a reuse of its buffer
+   * - messages
+     - list switch without waiting for passes in flight
+     - a searched pair stays valid while a pass reads it
+   * - messages
+     - release without the tag comparison
+     - a refill read rows that the scoreboard had not released
+   * - pipeline
+     - claim ignores the passes in flight
+     - a pair stays valid while a pass reads it
+   * - pipeline
+     - release register not cleared by a scoreboard change
+     - a burst was issued for rows that the scoreboard does not release now
+   * - pipeline
+     - ``pos_ready`` one edge after the window register
+     - a pass was accepted on a pair that is not valid
+
+Counterexamples
+---------------
+
+The models found three faults in the design as first written. Each is fixed in the RTL and becomes
+a test of one run of the testbench (``+test=`` of ``tb/divot_tb.sv``). None of the three runs
+contains its case yet, and until they do these fixes are checked only by the models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault and fix
+     - Bench test
+     - Run
+   * - Stale mark lost at the switch (messages). The tile assignment was computed at COMMIT and
+       copied at the switch, which discarded a drop taken in between, so a resident whose buffer
+       had been reused twice (tag back to its old value) kept its tile and its old pixels. The
+       assignment is now made at the switch from the live slot map.
+     - Reuse the buffer of a resident that no list names, send a row-done message of the new tag
+       between COMMIT and the picture start, then list that buffer with the old tag again. The tile
+       must be reloaded, and the results must match the reloaded picture.
+     - ``rowdone``
+   * - Stale check against the scoreboard's tag (messages). A core reset returns every scoreboard
+       tag to 0, so a row-done message with tag 0 for a buffer whose resident had tag 1 did not look
+       like a new tag. A resident is now dropped when a row-done message or BUF_ROWS write names its
+       buffer with a tag other than the resident's own.
+     - After a core reset with no restore write for buffer b, load (b, tag 1) from a complete list
+       entry, drop it from the lists, and send a row-done message of (b, tag 0). SLOT_VALID must show
+       the tile empty.
+     - ``resets``
+   * - Lane running past the window (pipeline). After the block position jumped without a picture
+       start, the claim cursor reclaimed a slot whose pair one tile had not yet issued, so that
+       tile's step count passed the window and it fetched pairs out of order. A claim now waits
+       until every tile has issued and written the slot's previous pair.
+     - Move the block position ahead by more than the window without a picture start while one
+       tile's picture is not released, then release it. Every block must be accepted, and each
+       tile's bursts must come in pair order.
+     - ``rowdone``
+
+The third case needs a jump of the block position that the raster order of Divot-ME interface,
+Current block, does not produce, so its bench test drives the port outside that order.
+
+Decisions
+---------
+
+The models settled the following rules, which the sections above state where they belong:
+
+- ``pos_ready`` is registered, rises at the earliest on the fourth edge after a new position
+  appears, and is low for at least three cycles after each ``pass_accept``. The input unit holds
+  ``pos_*`` until the block is accepted (Window state and acceptance).
+- The first block after a core reset is handled as a picture start (Operation).
+- COMMIT sets the commit bit at once and starts a 16-cycle check. List writes are ignored while the
+  bit is set or the check runs, and a LIST_LEN field above 8 is taken as 8 (Slot map and list
+  switch).
+- The tile assignment is made at the switch, which waits for no pass and no refill in flight, and
+  every window is cleared at the switch (Slot map and list switch).
+- A resident that no active list names is dropped when a row-done message or BUF_ROWS write names
+  its buffer with another tag (Slot map and list switch).
+- A row-done message with the stored tag keeps the larger count, and a BUF_ROWS write wins over a
+  message for the same buffer in the same cycle (Row scoreboard).
+- A pair is released as a whole, one tile is evaluated a cycle, and a change of the buffer's entry
+  withdraws the release for a cycle (Row scoreboard).
+- One claim cursor serves all tiles, deadlines are the pair's distance from the window base and then
+  the burst index, and the arbiter's grant is checked against the winner's present request
+  (Prefetch engines and arbiter).
+- A response beat with no burst in the tag queue is dropped and sets axi_error (Memory port).
+
+What the models leave out
+-------------------------
+
+Both models are cut to finish within five minutes. The message model has one beat and one row group
+per burst and pair, one row-done message in flight, and one buffer whose picture is being
+reconstructed while the other is finished. It writes the shadow lists and COMMIT in one step, so
+partial list writes are not explored, and it cannot reach the over-eight check, which the ``lists``
+run of the testbench covers. Its prefetch engine claims a pair for each tile only after issuing the
+previous one, and the shared cursor of the RTL is covered by the pipeline model instead. The
+pipeline model has one picture and no scoreboard arithmetic (release is a free input for each
+tile), one burst per pair, and a list switch that applies in one edge. Neither model covers the
+margin arithmetic, the landing credits beyond one entry, the AXI response codes or the register
+bus.
