@@ -1,0 +1,159 @@
+# divot_me: synthesis, floorplan, power grid, pins, placement, clock tree,
+# global route
+# run from the project's root: make -f flow/me.mk me
+
+include tools/tools.mk
+
+# ASAP7 views and cell choices; the kit stays where it is installed
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# threshold flavours: synthesis maps to LVT and RVT, layout may also use SLVT
+# on late paths; the first flavour gives the taps
+ME_SYNTH_VT ?= L R
+ME_LAYOUT_VT ?= L R SL
+
+export ME_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ME_LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+me_cell_libs = $(foreach vt,$(2),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+ME_SYNTH_LIB_FILES := $(call me_cell_libs,SS,$(ME_SYNTH_VT))
+export ME_SLOW_LIB_FILES := $(call me_cell_libs,SS,$(ME_LAYOUT_VT))
+export ME_FAST_LIB_FILES := $(call me_cell_libs,FF,$(ME_LAYOUT_VT))
+
+# cells kept out of the netlist: flops without a scan twin, negative-edge and
+# set/reset flops, latches, scan flops and the small drives
+export SYNTH_DONT_USE ?= DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+export ME_DONT_USE ?= DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+export ME_SITE := asap7sc7p5t
+export ME_TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(ME_LAYOUT_VT))
+export ME_TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export ME_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+ME_BUILD ?= build/me
+
+# layout runs repeat exactly only at a fixed thread count; the top takes 4
+$(ME_BUILD)/%: private TOOL_THREADS = 4
+ME_RTL ?= $(sort $(wildcard rtl/me/*.v)) rtl/lib/divot_clock_gate.v rtl/lib/divot_sync.v \
+  rtl/lib/divot_sync_reset.v
+export ME_SDC ?= constraints/divot_me_func.sdc
+export ME_NETLIST ?= $(ME_BUILD)/synth/divot_me.v
+
+# the tile's abstract: its LEF and the slow and fast timing views
+export ME_TILE_LEF ?= build/tile/views/divot_tile.lef
+export ME_TILE_LIB ?= build/tile/views/divot_tile_SS.lib
+export ME_TILE_FAST_LIB ?= build/tile/views/divot_tile_FF.lib
+
+# floorplan settings, in um
+export ME_CHANNEL ?= 10
+export ME_SPINE ?= 100
+
+# placement settings: the cells that each fence holds, by instance name
+export ME_INPUT_CELLS ?= u_input.*
+export ME_THROUGH_WEST_CELLS ?= u_through_west.*
+export ME_THROUGH_EAST_CELLS ?= u_through_east.*
+export ME_MEMORY_PORT_CELLS ?= u_wincache.u_ar_channel.fifo_* u_wincache.u_ar_channel.arvalid_q* \
+  u_wincache.u_fill.slice* u_wincache.u_fill.rready_q*
+export ME_RESULT_CELLS ?= u_result_queue.*
+export ME_PLACE_DENSITY ?= 0.6
+
+# through-bus: each stage in a column this wide, the first ending at the
+# west mark and the second starting at the east mark (um from each edge);
+# repeaters at a regular pitch on the middle segment, routed on M6 and M7
+export ME_THROUGH_COLUMN ?= 4
+export ME_THROUGH_WEST_MARK ?= 50
+export ME_THROUGH_EAST_MARK ?= 150
+export ME_THROUGH_PITCH ?= 100
+export ME_THROUGH_BUFFER ?= BUFx12f_ASAP7_75t_L
+export ME_THROUGH_REGISTER ?= DFFHQNx3_ASAP7_75t_L
+export ME_THROUGH_INVERTER ?= INVx3_ASAP7_75t_L
+export ME_THROUGH_LAYERS ?= M6-M7
+export ME_THROUGH_LAYER ?= M6
+
+# clock tree settings: the trunk to the tiles' clock pins and the root are
+# placed by the flow, the builder makes the spine's own tree below its tap;
+# the tile's insertion budget (ps) stands in while its view gives none
+export ME_CLOCK_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
+export ME_CLOCK_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export ME_CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_SL
+export ME_CLOCK_BUFFERS ?= $(foreach size,4 6f 8 12f 16f,BUFx$(size)_ASAP7_75t_SL)
+export ME_CLOCK_SKEW ?= 40
+export ME_CLOCK_SLEW ?= 75
+export ME_TRUNK_LAYERS ?= M6-M7
+export ME_TILE_INSERTION ?= 250
+export ME_HOLD_MARGIN ?= 5
+
+# routing settings
+export ME_SIGNAL_LAYERS ?= M2-M7
+export ME_CLOCK_LAYERS ?= M4-M7
+
+.PHONY: me me-synth me-floorplan me-grid me-pins me-place me-timing me-cts me-route me-picture
+
+me: me-grid me-timing me-route me-picture
+me-synth: $(ME_NETLIST)
+me-floorplan: $(ME_BUILD)/1_floorplan.odb
+me-grid: $(ME_BUILD)/2_grid.odb $(ME_BUILD)/power_sources.toml
+me-pins: $(ME_BUILD)/3_pins.odb
+me-place: $(ME_BUILD)/4_place.odb
+me-timing: $(ME_BUILD)/reports/place_revA.rpt $(ME_BUILD)/reports/place_revB.rpt
+me-cts: $(ME_BUILD)/5_cts.odb
+me-route: $(ME_BUILD)/6_route.odb
+me-picture: $(ME_BUILD)/reports/4_place.png
+
+$(ME_NETLIST): $(ME_RTL) $(ME_SDC) $(ME_TILE_LIB) tools/synth.tcl
+	$(call synthesize,divot_me,$(ME_RTL),$(ME_SDC),,$(ME_SYNTH_LIB_FILES) $(ME_TILE_LIB),$@)
+
+$(ME_BUILD)/1_floorplan.odb: $(ME_NETLIST) $(ME_TILE_LEF) flow/me/1_floorplan.tcl
+	$(call pnr_stage,me,1_floorplan,$(ME_BUILD))
+
+$(ME_BUILD)/2_grid.odb: $(ME_BUILD)/1_floorplan.odb flow/me/2_grid.tcl flow/me/load.tcl
+	$(call pnr_stage,me,2_grid,$(ME_BUILD))
+
+# feed points for the drop analysis, as the [power] table of the sign-off
+# configuration
+$(ME_BUILD)/power_sources.toml: $(ME_BUILD)/2_grid.odb flow/me/power_sources.tcl flow/me/load.tcl
+	$(call pnr_stage,me,power_sources,$(ME_BUILD))
+
+$(ME_BUILD)/3_pins.odb: $(ME_BUILD)/2_grid.odb flow/me/3_pins.tcl flow/me/load.tcl
+	$(call pnr_stage,me,3_pins,$(ME_BUILD))
+
+$(ME_BUILD)/4_place.odb: $(ME_BUILD)/3_pins.odb flow/me/4_place.tcl flow/me/load.tcl \
+  $(FLOW_HOOKS)/net_layers.tcl
+	$(call pnr_stage,me,4_place,$(ME_BUILD))
+
+# placed timing at the slow corner, with the port budgets of rev A and of
+# rev B; the rev B report builds on the rev A one, so that a stale placement
+# is never rebuilt with the rev B budgets
+$(ME_BUILD)/reports/place_revA.rpt: export DIVOT_REVISION = A
+$(ME_BUILD)/reports/place_revA.rpt: $(ME_BUILD)/4_place.odb flow/me/timing.tcl flow/me/load.tcl
+	mkdir -p $(ME_BUILD)/reports
+	$(call pnr_stage,me,timing,$(ME_BUILD))
+
+$(ME_BUILD)/reports/place_revB.rpt: export DIVOT_REVISION = B
+$(ME_BUILD)/reports/place_revB.rpt: $(ME_BUILD)/reports/place_revA.rpt
+	$(call pnr_stage,me,timing,$(ME_BUILD))
+
+# the clock tree: trunk to the tiles, the spine's tree, hold at the fast
+# corner
+$(ME_BUILD)/5_cts.odb: $(ME_BUILD)/4_place.odb flow/me/5_cts.tcl flow/me/load.tcl \
+  $(FLOW_HOOKS)/net_layers.tcl $(FLOW_HOOKS)/clock_nets.tcl $(ME_TILE_FAST_LIB)
+	mkdir -p $(ME_BUILD)/reports
+	$(call pnr_stage,me,5_cts,$(ME_BUILD))
+
+# global route, the busiest cut of the spine and timing on the routes
+$(ME_BUILD)/6_route.odb: $(ME_BUILD)/5_cts.odb flow/me/6_route.tcl flow/me/load.tcl \
+  $(FLOW_HOOKS)/net_layers.tcl
+	mkdir -p $(ME_BUILD)/reports
+	$(call pnr_stage,me,6_route,$(ME_BUILD))
+
+$(ME_BUILD)/reports/%.png: $(ME_BUILD)/%.odb flow/me/picture.tcl
+	mkdir -p $(ME_BUILD)/reports
+	BUILD_DIR=$(ME_BUILD) ME_PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/me/picture.tcl > $(ME_BUILD)/logs/picture_$*.log 2>&1 \
+	  || { tail -n 30 $(ME_BUILD)/logs/picture_$*.log; exit 1; }

@@ -1,0 +1,37 @@
+set previous 1_floorplan
+source [file join [file dirname [info script]] load.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine: rails on M1 and M2, straps on M5 and M6; M7 straps over the whole
+# block are the supply pins that the parent's M8 straps join
+define_pdn_grid -name spine -voltage_domains CORE -pins M7
+add_pdn_stripe -grid spine -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid spine -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_connect -grid spine -layers {M1 M2}
+add_pdn_connect -grid spine -layers {M2 M5}
+add_pdn_connect -grid spine -layers {M5 M6}
+
+# V6 cuts at the default pitch stand 34 nm apart and the layout rules want
+# 45, so every M6 to M7 connection gets a 78 nm cut pitch
+add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch 0.078
+
+# tiles: their M6 straps are their supply pins, joined to the M7 straps; the
+# halo keeps the spine's own straps out of the channels and clear of the
+# tiles' pins
+set halo_x [floorplan_value channel]
+set halo_y [floorplan_value spine_gap]
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells divot_tile \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+write_db $::env(BUILD_DIR)/2_grid.odb
+write_def $::env(BUILD_DIR)/2_grid.def

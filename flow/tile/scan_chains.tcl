@@ -1,0 +1,92 @@
+set block [ord::get_db_block]
+set chains $::env(TILE_SCAN_CHAINS)
+
+# the output net of a flop, made if nothing reads the flop yet
+proc output_net {block inst} {
+    set pin [$inst findITerm QN]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]__scan_out"]
+        $pin connect $net
+    }
+    return $net
+}
+
+# removes the drivers of a net that nothing reads any more, then their inputs
+proc drop_unread {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[llength [$net getBTerms]]} continue
+        set drivers {}
+        set read 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                lappend drivers [$pin getInst]
+            } else {
+                set read 1
+            }
+        }
+        if {$read} continue
+        foreach inst $drivers {
+            foreach pin [$inst getITerms] {
+                set input [$pin getNet]
+                if {[$pin isInputSignal] && $input ne "NULL"} {
+                    $pin disconnect
+                    lappend nets $input
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# the flops are cut into vertical strips of equal count, west to east, and
+# each chain runs north through the west half of its strip and back south
+# through the east half, so that it starts and ends near the south edge pins
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    }
+}
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set order [lmap entry [concat $north $south] {lindex $entry 2}]
+
+    # a chain must not end on the first stage of a synchronizer
+    set last [llength $order]
+    while {[incr last -1] > 0 && [string match $::env(TILE_SCAN_NO_END) [[lindex $order $last] getName]]} {}
+    if {$last < [llength $order] - 1} {
+        set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] [list [lindex $order $last]]]
+    }
+
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $net
+    }
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net $block $inst]
+    }
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $net
+    if {$old ne "NULL"} {
+        drop_unread $old
+    }
+    puts "scan chain $chain: [llength $order] flops"
+}
