@@ -2,12 +2,18 @@
 --
 -- Two tiles with two column-pair slots each, one picture of three block positions (position k
 -- searches pair k and lands pair k+1), one burst per pair. Registers and tables follow the
--- RTL: the position register, its stability count, the window register and its move flag, the
--- per-tile ready registers and pos_ready; the shared claim cursor with its registered distance
--- kind, the pair held by each slot, and each tile's lane (burst and write state by slot, work
--- slot, step count, release register); the in-flight pass queue; the arbiter's winner register;
--- the tag queue; and the registered landing credits. The accept reads the pair state through
--- the ready registers, and a refill completes into the table one edge after its credit.
+-- RTL: the position register, the window register and its move flag, the per-tile ready
+-- registers for the window position and for the position after it, the positions those were
+-- formed for, and pos_ready; the shared claim cursor with its registered distance kind, the
+-- pair held by each slot, and each tile's lane (burst and write state by slot, work slot, step
+-- count, release register); the in-flight pass queue; the arbiter's winner register; the tag
+-- queue; and the registered landing credits. The accept reads the pair state through the ready
+-- registers, and a refill completes into the table one edge after its credit.
+--
+-- Bypass: pos_ready compares the waiting position with the positions of the ready registers,
+-- not with the window register, so a block at the window position or the next one is answered
+-- on the edge after it appears, before the window register has followed it. The ready it reads
+-- can be two edges old.
 
 const
   TILES: 2;
@@ -15,7 +21,6 @@ const
   PAIRS: 3;
   OUTSTANDING: 2;
   PASSES: 2;
-  SETTLE: 2;
 
 type
   tile_t: 0..TILES-1;
@@ -27,7 +32,6 @@ type
   qcount_t: 0..OUTSTANDING;
   pass_t: 0..PASSES-1;
   pcount_t: 0..PASSES;
-  stable_t: 0..SETTLE;
   input_t: 0..3;
   release_t: 0..4;
   kind_t: enum { KIND_IN, KIND_WAIT, KIND_OUT };
@@ -65,10 +69,11 @@ var
   -- window cache registers
   pos_q: pair_t;
   pos_q_start: boolean;
-  stable: stable_t;
   win_q: pair_t;
   win_move: boolean;
   tile_ready_q: array[tile_t] of boolean;
+  tile_ready_next_q: array[tile_t] of boolean;
+  ready_pos: pair_t;
   pos_ready_q: boolean;
   switched: boolean;
   held: array[slot_t] of held_t;
@@ -128,8 +133,8 @@ begin
   in_start := true;
   pos_q := 0;
   pos_q_start := true;
-  stable := 0;
   win_q := 0;
+  ready_pos := 0;
   win_move := false;
   pos_ready_q := false;
   switched := false;
@@ -143,6 +148,7 @@ begin
   for t: tile_t do
     released[t] := false;
     tile_ready_q[t] := false;
+    tile_ready_next_q[t] := false;
     clear_lane(lane[t], 0);
     credit_q[t].valid := false;
     undefine credit_q[t].slot;
@@ -194,12 +200,14 @@ ruleset next_block: input_t; take: boolean; leave: boolean; respond: boolean; re
       n_lane: array[tile_t] of lane_t;
       n_held: array[slot_t] of held_t;
       n_tile_ready: array[tile_t] of boolean;
+      n_tile_ready_next: array[tile_t] of boolean;
       n_credit: array[tile_t] of credit_t;
       n_winner_valid: boolean;
       n_winner: tile_t;
       best: slot_t;
       head: route_t;
       ready_all: boolean;
+      ready_next_all: boolean;
   begin
     n_lane := lane;
     n_held := held;
@@ -323,11 +331,17 @@ ruleset next_block: input_t; take: boolean; leave: boolean; respond: boolean; re
       end;
     end;
 
-    -- ready registers
+    -- ready registers for the window position and the one after it
     for t: tile_t do
       n_tile_ready[t] := pair_ready(t, win_q % SLOTS, win_q);
+      if win_q + 1 < PAIRS then
+        n_tile_ready_next[t] := pair_ready(t, (win_q + 1) % SLOTS, win_q + 1);
+      else
+        n_tile_ready_next[t] := false;
+      end;
     end;
     ready_all := forall t: tile_t do tile_ready_q[t] end;
+    ready_next_all := forall t: tile_t do tile_ready_next_q[t] end;
 
     -- tag queue
     if respond then
@@ -373,15 +387,9 @@ ruleset next_block: input_t; take: boolean; leave: boolean; respond: boolean; re
     kind_q := kind_of(cursor, win_q);
 
     -- position, window and ready registers
-    pos_ready_q := pos_same & stable = SETTLE & ready_all & pass_count < PASSES
-                 & (!in_start | switched) & !take & !switch_now;
-    if pos_same & !take & !switch_now then
-      if stable < SETTLE then
-        stable := stable + 1;
-      end;
-    else
-      stable := 0;
-    end;
+    pos_ready_q := in_valid & ((in_pos = ready_pos & ready_all) | (in_pos = ready_pos + 1 & ready_next_all))
+                 & pass_count < PASSES & (!in_start | switched) & !take & !switch_now;
+    ready_pos := win_q;
     win_move := win_q != pos_q;
     win_q := pos_q;
     if in_valid then
@@ -389,6 +397,7 @@ ruleset next_block: input_t; take: boolean; leave: boolean; respond: boolean; re
       pos_q_start := in_start;
     end;
     tile_ready_q := n_tile_ready;
+    tile_ready_next_q := n_tile_ready_next;
     held := n_held;
     lane := n_lane;
     winner_valid := n_winner_valid;
@@ -407,6 +416,7 @@ ruleset next_block: input_t; take: boolean; leave: boolean; respond: boolean; re
       for t: tile_t do
         clear_lane(lane[t], win_q);
         tile_ready_q[t] := false;
+        tile_ready_next_q[t] := false;
       end;
       cursor := win_q;
       fresh_q := false;

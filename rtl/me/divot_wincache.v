@@ -158,6 +158,7 @@ module divot_wincache (
 
   // block position, window and passes in flight
   wire [7:0]  tile_ready;
+  wire [7:0]  tile_ready_next;
   wire        drained;
   wire        hold;
   wire [7:0]  win_by;
@@ -166,6 +167,9 @@ module divot_wincache (
   wire [7:0]  win_need;
   wire [55:0] win_expect;
   wire        win_move;
+  wire [7:0]  next_by;
+  wire [7:0]  next_need;
+  wire [55:0] next_expect;
   wire [7:0]  busy;
 
   wc_pass_track u_pass_track (
@@ -182,6 +186,7 @@ module divot_wincache (
     .pairs_per_row  (pairs_per_row),
     .tile_searching (tile_searching),
     .tile_ready     (tile_ready),
+    .tile_ready_next (tile_ready_next),
     .commit_ready   (commit_ready),
     .drained        (drained),
     .switch_start   (switch_start),
@@ -193,6 +198,9 @@ module divot_wincache (
     .win_need       (win_need),
     .win_expect     (win_expect),
     .win_move       (win_move),
+    .next_by        (next_by),
+    .next_need      (next_need),
+    .next_expect    (next_expect),
     .busy           (busy)
   );
 
@@ -222,6 +230,9 @@ module divot_wincache (
     .win_need       (win_need),
     .win_expect     (win_expect),
     .win_move       (win_move),
+    .next_by        (next_by),
+    .next_need      (next_need),
+    .next_expect    (next_expect),
     .busy           (busy),
     .release_hit    (release_hit),
     .score_change   (score_change),
@@ -236,6 +247,7 @@ module divot_wincache (
     .credit         (credit_valid),
     .credit_pair    (credit_pair),
     .tile_ready     (tile_ready),
+    .tile_ready_next (tile_ready_next),
     .outstanding    (outstanding)
   );
 

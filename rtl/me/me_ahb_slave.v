@@ -54,8 +54,9 @@ module me_ahb_slave (
   wire size_error    = ahb_hsize != 3'd2;
 
   // a request starts only once the fabric logic is out of reset and the
-  // previous handshake has returned to zero
-  wire issue   = (state == STATE_WAIT) & ~core_in_reset & ~fabric_rst & ~ack_sync & ~req;
+  // previous handshake has returned to zero. It also waits for hresetn itself,
+  // because a master that is reset in the data phase stops driving the write data.
+  wire issue   = (state == STATE_WAIT) & hresetn & ~core_in_reset & ~fabric_rst & ~ack_sync & ~req;
   wire done    = (state == STATE_BUSY) & ack_sync;
   wire abandon = (state == STATE_BUSY) & ~ack_sync & core_in_reset;
 

@@ -11,12 +11,19 @@ module me_min4 (
   output wire [9:0]  best_mv_y
 );
 
+  // an absent tile's cost is forced to zero, because its tile never loads the
+  // lane and an unknown value would make every compare unknown in simulation
+  wire [16:0] cost0 = cost[16:0] & {17{valid[0]}};
+  wire [16:0] cost1 = cost[33:17] & {17{valid[1]}};
+  wire [16:0] cost2 = cost[50:34] & {17{valid[2]}};
+  wire [16:0] cost3 = cost[67:51] & {17{valid[3]}};
+
   // an absent tile sorts after every present one, and equal costs go to
   // the lower reference index
-  wire [21:0] key0 = {~valid[0], cost[16:0],  ref_idx[3:0]};
-  wire [21:0] key1 = {~valid[1], cost[33:17], ref_idx[7:4]};
-  wire [21:0] key2 = {~valid[2], cost[50:34], ref_idx[11:8]};
-  wire [21:0] key3 = {~valid[3], cost[67:51], ref_idx[15:12]};
+  wire [21:0] key0 = {~valid[0], cost0, ref_idx[3:0]};
+  wire [21:0] key1 = {~valid[1], cost1, ref_idx[7:4]};
+  wire [21:0] key2 = {~valid[2], cost2, ref_idx[11:8]};
+  wire [21:0] key3 = {~valid[3], cost3, ref_idx[15:12]};
 
   // all pairs at once
   wire le01 = key0 <= key1;
@@ -33,10 +40,10 @@ module me_min4 (
 
   assign best_valid = |valid;
 
-  assign best_cost = ({17{pick0}} & cost[16:0])
-                   | ({17{pick1}} & cost[33:17])
-                   | ({17{pick2}} & cost[50:34])
-                   | ({17{pick3}} & cost[67:51]);
+  assign best_cost = ({17{pick0}} & cost0)
+                   | ({17{pick1}} & cost1)
+                   | ({17{pick2}} & cost2)
+                   | ({17{pick3}} & cost3);
 
   assign best_ref_idx = ({4{pick0}} & ref_idx[3:0])
                       | ({4{pick1}} & ref_idx[7:4])

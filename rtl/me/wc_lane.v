@@ -13,6 +13,8 @@ module wc_lane (
   input  wire [2:0]    win_slot0,
   input  wire [7:0]    win_need,
   input  wire [7:0]    slot_match,
+  input  wire [7:0]    next_need,
+  input  wire [7:0]    slot_match_next,
   input  wire [71:0]   slot_ty_first,
   input  wire [31:0]   slot_bursts,
 
@@ -32,6 +34,7 @@ module wc_lane (
   output wire [7:0]    issued,
   output wire [7:0]    quiet,
   output reg           tile_ready,
+  output reg           tile_ready_next,
   output wire          outstanding
 );
 
@@ -99,8 +102,9 @@ module wc_lane (
     end
   end
 
-  // searched pairs of the window held and complete in this tile
+  // searched pairs held and complete in this tile, for the window and the position after it
   reg  [7:0]  slot_ok;
+  reg  [7:0]  slot_ok_next;
   reg  [7:0]  slot_issued;
   reg  [7:0]  slot_quiet;
   always @(*) begin : p_ready
@@ -109,14 +113,17 @@ module wc_lane (
       slot_issued[s] = unissued[s] == 4'd0;
       slot_quiet[s] = pending[s] == 8'd0;
       slot_ok[s] = ~win_need[s] | (slot_match[s] & slot_issued[s] & slot_quiet[s]);
+      slot_ok_next[s] = ~next_need[s] | (slot_match_next[s] & slot_issued[s] & slot_quiet[s]);
     end
   end
 
   always @(posedge clk) begin
     if (rst | clear) begin
       tile_ready <= 1'b0;
+      tile_ready_next <= 1'b0;
     end else begin
       tile_ready <= &slot_ok;
+      tile_ready_next <= &slot_ok_next;
     end
   end
 

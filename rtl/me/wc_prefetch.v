@@ -15,6 +15,9 @@ module wc_prefetch (
   input  wire [7:0]    win_need,
   input  wire [55:0]   win_expect,
   input  wire          win_move,
+  input  wire [7:0]    next_by,
+  input  wire [7:0]    next_need,
+  input  wire [55:0]   next_expect,
   input  wire [7:0]    busy,
 
   input  wire [7:0]    release_hit,
@@ -33,6 +36,7 @@ module wc_prefetch (
   input  wire [23:0]   credit_pair,
 
   output wire [7:0]    tile_ready,
+  output wire [7:0]    tile_ready_next,
   output wire [7:0]    outstanding
 );
 
@@ -154,12 +158,14 @@ module wc_prefetch (
     end
   end
 
-  // slots that hold the window's searched pairs of this block row
+  // slots that hold the searched pairs of the window and of the position after it
   reg  [7:0]  slot_match;
+  reg  [7:0]  slot_match_next;
   always @(*) begin : p_match
     integer s;
     for (s = 0; s < 8; s = s + 1) begin
       slot_match[s] = live[s] & (id_by[s] == win_by) & (id_q[s] == win_expect[7*s +: 7]);
+      slot_match_next[s] = live[s] & (id_by[s] == next_by) & (id_q[s] == next_expect[7*s +: 7]);
     end
   end
 
@@ -182,6 +188,8 @@ module wc_prefetch (
         .win_slot0     (win_slot0),
         .win_need      (win_need),
         .slot_match    (slot_match),
+        .next_need     (next_need),
+        .slot_match_next (slot_match_next),
         .slot_ty_first (ty_first_slot),
         .slot_bursts   (bursts_slot),
         .release_hit   (release_hit[g]),
@@ -197,6 +205,7 @@ module wc_prefetch (
         .issued        (lane_issued[8*g+7:8*g]),
         .quiet         (lane_quiet[8*g+7:8*g]),
         .tile_ready    (tile_ready[g]),
+        .tile_ready_next (tile_ready_next[g]),
         .outstanding   (outstanding[g])
       );
     end

@@ -86,6 +86,7 @@ module wc_slot_map (
   reg  [2:0]  assign_index;
   reg  [7:0]  taken;
   reg  [7:0]  placed;
+  reg  [7:0]  fresh;
   reg  [2:0]  tile_dist [0:7];
 
   wire        write = creg_valid & creg_write;
@@ -239,8 +240,8 @@ module wc_slot_map (
     end
   end
 
-  // replacement choice: an empty tile first (lowest), else the highest temporal layer,
-  // and the oldest picture among those
+  // replacement choice: an empty tile first (lowest), else the highest temporal layer, then
+  // the earliest switch, then the lowest tile. Tiles filled in one switch are equally old.
   reg  [7:0]  candidate;
   reg  [7:0]  empty;
   reg  [7:0]  beats_all;
@@ -250,12 +251,12 @@ module wc_slot_map (
     integer t;
     integer u;
     victim = 3'd0;
+    candidate = ~taken;
+    empty = ~taken & ~valid;
     for (t = 0; t < 8; t = t + 1) begin
-      candidate[t] = ~taken[t];
-      empty[t] = ~taken[t] & ~valid[t];
       beats_all[t] = candidate[t];
       for (u = 0; u < 8; u = u + 1) begin
-        beats = (layer[t] > layer[u]) | ((layer[t] == layer[u]) & older[t][u]);
+        beats = (layer[t] > layer[u]) | ((layer[t] == layer[u]) & (older[t][u] | (~older[u][t] & (t < u))));
         if ((u != t) & candidate[u] & ~beats) begin
           beats_all[t] = 1'b0;
         end
@@ -299,6 +300,7 @@ module wc_slot_map (
       assign_index <= 3'd0;
       taken <= 8'd0;
       placed <= 8'd0;
+      fresh <= 8'd0;
       switch_done <= 1'b0;
       for (t = 0; t < 8; t = t + 1) begin
         tile_dist[t] <= 3'd0;
@@ -309,6 +311,7 @@ module wc_slot_map (
         SWITCH_IDLE: begin
           taken <= 8'd0;
           placed <= 8'd0;
+          fresh <= 8'd0;
           assign_index <= 3'd0;
           if (switch_start & commit_ready) begin
             switch_state <= SWITCH_MATCH;
@@ -332,6 +335,7 @@ module wc_slot_map (
         SWITCH_ASSIGN: begin
           if (assign_now) begin
             taken[victim] <= 1'b1;
+            fresh[victim] <= 1'b1;
             tile_dist[victim] <= step_dist;
           end
           assign_index <= assign_index + 3'd1;
@@ -379,7 +383,7 @@ module wc_slot_map (
       if (assign_now) begin
         for (u = 0; u < 8; u = u + 1) begin
           older[victim][u] <= 1'b0;
-          if (u[2:0] != victim) begin
+          if ((u[2:0] != victim) & ~fresh[u]) begin
             older[u][victim] <= 1'b1;
           end
         end
