@@ -1,0 +1,172 @@
+// entries: list, buffer, tag, temporal layer, complete
+
+// sustained workload: eight pictures, four in each list
+function automatic list_set_t workload_lists();
+  list_set_t lists;
+  lists = empty_lists();
+  add_entry(lists, 0, 0, 8'h10, 0, 1);
+  add_entry(lists, 0, 1, 8'h11, 1, 1);
+  add_entry(lists, 0, 2, 8'h12, 2, 1);
+  add_entry(lists, 0, 3, 8'h13, 2, 1);
+  add_entry(lists, 1, 4, 8'h14, 0, 1);
+  add_entry(lists, 1, 5, 8'h15, 1, 1);
+  add_entry(lists, 1, 6, 8'h16, 2, 1);
+  add_entry(lists, 1, 7, 8'h17, 3, 1);
+  return lists;
+endfunction
+
+// edges: buffer 3 is in both lists
+function automatic list_set_t edge_lists();
+  list_set_t lists;
+  lists = empty_lists();
+  add_entry(lists, 0, 2, 8'h21, 0, 1);
+  add_entry(lists, 0, 3, 8'h22, 1, 1);
+  add_entry(lists, 1, 3, 8'h22, 1, 1);
+  add_entry(lists, 1, 4, 8'h23, 0, 1);
+  return lists;
+endfunction
+
+// ties: buffers 5 and 7 hold the same flat picture, buffer 6 stripes
+function automatic list_set_t tie_lists();
+  list_set_t lists;
+  lists = empty_lists();
+  add_entry(lists, 0, 5, 8'hF1, 0, 1);
+  add_entry(lists, 0, 6, 8'hE2, 1, 1);
+  add_entry(lists, 1, 6, 8'hE2, 1, 1);
+  add_entry(lists, 1, 7, 8'hF1, 0, 1);
+  return lists;
+endfunction
+
+// smallest picture: one picture in both lists
+function automatic list_set_t narrow_lists();
+  list_set_t lists;
+  lists = empty_lists();
+  add_entry(lists, 0, 8, 8'h31, 0, 1);
+  add_entry(lists, 1, 8, 8'h31, 0, 1);
+  return lists;
+endfunction
+
+// list switches of a hierarchical GOP, in decoding order
+function automatic list_set_t gop_lists(int picture);
+  list_set_t lists;
+  lists = empty_lists();
+  case (picture)
+    0: begin
+      add_entry(lists, 0, 0, 8'h80, 0, 1);
+    end
+    1: begin
+      add_entry(lists, 0, 0, 8'h80, 0, 1);
+      add_entry(lists, 1, 1, 8'h88, 0, 1);
+    end
+    2: begin
+      add_entry(lists, 0, 0, 8'h80, 0, 1);
+      add_entry(lists, 0, 2, 8'h84, 1, 1);
+      add_entry(lists, 1, 2, 8'h84, 1, 1);
+      add_entry(lists, 1, 1, 8'h88, 0, 1);
+    end
+    3: begin
+      add_entry(lists, 0, 3, 8'h82, 2, 1);
+      add_entry(lists, 0, 0, 8'h80, 0, 1);
+      add_entry(lists, 0, 2, 8'h84, 1, 1);
+      add_entry(lists, 1, 2, 8'h84, 1, 1);
+      add_entry(lists, 1, 1, 8'h88, 0, 1);
+      add_entry(lists, 1, 4, 8'h86, 3, 1);
+    end
+    4: begin
+      // eight pictures, six of them new
+      add_entry(lists, 0, 5, 8'h8A, 2, 1);
+      add_entry(lists, 0, 6, 8'h8B, 3, 1);
+      add_entry(lists, 0, 7, 8'h8D, 3, 1);
+      add_entry(lists, 0, 0, 8'h80, 0, 1);
+      add_entry(lists, 1, 1, 8'h88, 0, 1);
+      add_entry(lists, 1, 8, 8'h8C, 1, 1);
+      add_entry(lists, 1, 9, 8'h8E, 2, 1);
+      add_entry(lists, 1, 10, 8'h8F, 3, 1);
+    end
+    5: begin
+      add_entry(lists, 0, 11, 8'h90, 0, 1);
+      add_entry(lists, 0, 5, 8'h8A, 2, 1);
+      add_entry(lists, 1, 8, 8'h8C, 1, 1);
+      add_entry(lists, 1, 12, 8'h98, 1, 1);
+    end
+    6: begin
+      // nine distinct pictures: refused
+      add_entry(lists, 0, 0, 8'h80, 0, 1);
+      add_entry(lists, 0, 1, 8'h88, 0, 1);
+      add_entry(lists, 0, 2, 8'h84, 1, 1);
+      add_entry(lists, 0, 3, 8'h82, 2, 1);
+      add_entry(lists, 0, 4, 8'h86, 3, 1);
+      add_entry(lists, 1, 5, 8'h8A, 2, 1);
+      add_entry(lists, 1, 6, 8'h8B, 3, 1);
+      add_entry(lists, 1, 7, 8'h8D, 3, 1);
+      add_entry(lists, 1, 8, 8'h8C, 1, 1);
+    end
+    7: begin
+      add_entry(lists, 0, 13, 8'h94, 2, 1);
+      add_entry(lists, 1, 14, 8'h96, 1, 1);
+      add_entry(lists, 1, 11, 8'h90, 0, 1);
+    end
+    8: begin
+      // no reference at all
+    end
+    default: begin
+      add_entry(lists, 1, 11, 8'h90, 0, 1);
+      add_entry(lists, 1, 12, 8'h98, 1, 1);
+    end
+  endcase
+  return lists;
+endfunction
+
+// buffer reuse: buffer 5 first holds tag 0x11, later tag 0x22 while it is
+// being reconstructed
+function automatic list_set_t reuse_lists(int step);
+  list_set_t lists;
+  lists = empty_lists();
+  case (step)
+    0: begin
+      add_entry(lists, 0, 5, 8'h11, 1, 1);
+      add_entry(lists, 1, 3, 8'h30, 0, 1);
+    end
+    1: begin
+      add_entry(lists, 0, 3, 8'h30, 0, 1);
+      add_entry(lists, 1, 7, 8'h70, 0, 1);
+    end
+    2: begin
+      add_entry(lists, 0, 5, 8'h22, 1, 0);
+      add_entry(lists, 0, 3, 8'h30, 0, 1);
+      add_entry(lists, 1, 7, 8'h70, 0, 1);
+    end
+    default: begin
+      add_entry(lists, 0, 9, 8'h90, 2, 0);
+      add_entry(lists, 1, 5, 8'h22, 1, 0);
+    end
+  endcase
+  return lists;
+endfunction
+
+function automatic list_set_t backpressure_lists();
+  list_set_t lists;
+  lists = empty_lists();
+  add_entry(lists, 0, 10, 8'h50, 0, 1);
+  add_entry(lists, 0, 11, 8'h51, 1, 1);
+  add_entry(lists, 1, 12, 8'h52, 0, 1);
+  add_entry(lists, 1, 13, 8'h53, 2, 1);
+  return lists;
+endfunction
+
+// buffer 2 is finished but not marked complete, so only its row count
+// releases it
+function automatic list_set_t restore_lists();
+  list_set_t lists;
+  lists = empty_lists();
+  add_entry(lists, 0, 1, 8'h41, 0, 1);
+  add_entry(lists, 1, 2, 8'h42, 1, 0);
+  return lists;
+endfunction
+
+function automatic list_set_t single_lists();
+  list_set_t lists;
+  lists = empty_lists();
+  add_entry(lists, 0, 6, 8'h60, 0, 1);
+  return lists;
+endfunction
