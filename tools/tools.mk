@@ -38,13 +38,28 @@ define prove
 	$(EQCHECK) --config $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-# $(call prove_netlist,TOP,RTL_FILES,NETLIST,WORKDIR,LIBERTY,CLOCKS,BOXES)
+# $(call prove_netlist,TOP,RTL_FILES,NETLIST,WORKDIR,LIBERTY,CLOCKS,BOXES,HINTS)
 # proves a layout netlist equal to the RTL with scan held off; BOXES are RTL
-# modules compared at their pins, and WORKDIR/result holds the outcome
+# modules compared at their pins, HINTS an optional folder of synthesis
+# stages, and WORKDIR/result holds the outcome
 EQUIV_WALL ?= 1800
 define prove_netlist
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQUIV_TOP='$(1)' EQUIV_FILES='$(2)' EQUIV_NETLIST='$(3)' \
-	EQUIV_DIR='$(4)' EQUIV_LIBS='$(5)' EQUIV_CLOCKS='$(6)' EQUIV_BOXES='$(7)' \
+	EQUIV_DIR='$(4)' EQUIV_LIBS='$(5)' EQUIV_CLOCKS='$(6)' EQUIV_BOXES='$(7)' EQUIV_HINTS='$(8)' \
 	EQUIV_SCAN_ENABLE=scan_en EQUIV_SCAN_OUT=scan_out EQUIV_THREADS=$(TOOL_THREADS) \
 	EQUIV_WALL=$(EQUIV_WALL) tools/equiv/prove.sh
+endef
+
+# $(call synthesis_stages,TOP,RTL_FILES,SDC,BLACKBOXES,LIBERTY,NETLIST,DIR)
+# synthesis again as in $(call synthesize,...), with its inner stages written
+# to DIR/stages as hints for prove_netlist; the stages only guide the proof,
+# so a netlist that differs from NETLIST gives a note, not a failure
+define synthesis_stages
+	rm -rf $(7)
+	mkdir -p $(7)
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOXES='$(4)' \
+	SYNTH_LIBS='$(5)' SYNTH_NETLIST='$(7)/netlist.v' SYNTH_THREADS=$(TOOL_THREADS) EQUIV_STAGES='$(7)/stages' \
+	$(GATESYN) tools/equiv/stages.tcl > $(7)/synthesis.log 2>&1 \
+	  || { tail -n 30 $(7)/synthesis.log; exit 1; }
+	cmp -s $(7)/netlist.v $(6) || echo "note: $(6) differs from the netlist beside the stages in $(7)"
 endef
