@@ -9,13 +9,14 @@ SOURCE_DATES := $(shell flow/keep_dates.sh)
 
 include flow/tile.mk
 include flow/me.mk
+include flow/equiv.mk
 -include model/model.mk
 -include checks/checks.mk
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all lint bench early ci signoff signoff-tile signoff-me
+.PHONY: all lint bench early early-tile early-me signoff signoff-tile signoff-me
 
 all: tile-views me
 
@@ -47,6 +48,7 @@ signoff-tile: tile-gds tile-views
 signoff-me: me
 	signoff run signoff/divot_me.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/divot_me
 
-# what the landing checks run
-ci:
-	.ci/run
+# the landing checks that CI runs (README, Testing)
+.PHONY: landing
+landing:
+	flow/landing.sh

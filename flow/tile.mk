@@ -33,8 +33,8 @@ export FAST_LIB_FILES := $(call cell_libs,FF,$(LAYOUT_VT)) $(SRAM_LIB)
 # (swapped in after the floorplan), and the small drives that crowd pin access
 export SYNTH_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 export LAYOUT_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
-# the hold buffers are freed again: each gives about three times the delay of
-# the smallest plain buffer, which the SRAM inputs need five of otherwise
+# the delay cells are freed again for hold repair, since the SRAM inputs and
+# the scan chains otherwise take strings of plain buffers
 export LAYOUT_HOLD_CELLS := HB*xp67_ASAP7_75t_*
 
 export SITE := asap7sc7p5t
@@ -58,7 +58,6 @@ export TILE_CLOCK_LAYERS ?= M4-M6
 export TILE_SCAN_CHAINS ?= 8
 export TILE_SCAN_NO_END ?= *sync*stage1*
 export TILE_PLACE_DENSITY ?= 0.62
-export TILE_PORT_BUFFER ?= BUFx2_ASAP7_75t_$(firstword $(LAYOUT_VT))
 
 # clock tree and repair settings, times in ps at the slow corner; the slew
 # aim keeps the clock pins under 60 ps at the typical corner
@@ -73,6 +72,8 @@ export TILE_SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # routing settings; detailed routing refuses a global route whose setup slack
 # is further below zero than this, in ps
 export TILE_ROUTE_SETUP_LIMIT ?= 20
+export TILE_PORT_BUFFER ?= BUFx2_ASAP7_75t_$(firstword $(LAYOUT_VT))
+
 # fill of every threshold flavour, since a gap takes the implant of the cells beside it
 export TILE_FILL_CELLS ?= $(foreach vt,$(LAYOUT_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -94,7 +95,7 @@ tile-cts: $(TILE_BUILD)/5_cts.odb
 tile-groute: $(TILE_BUILD)/6_1_groute.odb
 tile-route: $(TILE_BUILD)/6_route.odb
 tile-gds: $(TILE_BUILD)/divot_tile.gds $(TILE_BUILD)/reports/tile_routed.png
-tile-views: $(foreach view,SS TT FF,$(TILE_BUILD)/views/divot_tile_$(view).lib)
+tile-views: $(foreach view,SS TT FF,$(TILE_BUILD)/views/divot_tile_$(view).lib) $(TILE_BUILD)/views/divot_tile.lef
 tile-picture: $(TILE_BUILD)/reports/tile_placed.png
 tile-check: $(TILE_BUILD)/reports/check_floorplan.log
 

@@ -1,3 +1,4 @@
+# abstract, pins as written
 set lef $::env(BUILD_DIR)/views/divot_tile.lef
 write_abstract_lef $lef.pins
 

@@ -1,0 +1,75 @@
+#!/bin/bash
+# The landing checks, one step after another. A step that fails passes the
+# landing only when signoff/pending lists its key, and is printed as a
+# listed miss; the closing line counts the steps.
+set -uo pipefail
+
+log_dir=build/landing
+mkdir -p "$log_dir"
+passed=0
+failed=0
+listed=0
+
+listed_in_pending() {
+  grep -qE "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+step() {
+  local key=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$key.log" 2>&1; then
+    echo "PASS   $key ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  elif listed_in_pending "$key"; then
+    echo "LISTED $key ($((SECONDS - start)) s): $(grep -E "^$key[[:space:]]" signoff/pending | sed -E 's/^[^[:space:]]+[[:space:]]+//')"
+    tail -n 5 "$log_dir/$key.log" | sed 's/^/       /'
+    listed=$((listed + 1))
+  else
+    echo "FAIL   $key ($((SECONDS - start)) s), log $log_dir/$key.log"
+    tail -n 20 "$log_dir/$key.log" | sed 's/^/       /'
+    failed=$((failed + 1))
+  fi
+}
+
+# figures from a routed level's reports
+route_clean() {
+  local reports=$1
+  [ -f "$reports/route_drc.rpt" ] || { echo "no router report"; return 1; }
+  local count
+  count=$(grep -c "violation type" "$reports/route_drc.rpt" || true)
+  echo "router violations: $count"
+  [ "$count" -eq 0 ]
+}
+
+slack_met() {
+  local report=$1 kind=$2
+  local slack
+  slack=$(awk -v k="worst slack $kind" 'index($0, k) == 1 { print $NF }' "$report")
+  [ -n "$slack" ] || { echo "no '$kind' slack in $report"; return 1; }
+  echo "worst $kind slack: $slack ps"
+  awk -v s="$slack" 'BEGIN { exit !(s >= 0) }'
+}
+
+step lock signoff lock
+step bench signoff run signoff/divot_me.toml --only lock,design,bench,mutants --out build/signoff/landing_bench
+
+step tile_flow make tile-route tile-gds
+step tile_route_drc route_clean build/tile/reports
+step tile_setup slack_met build/tile/reports/route_timing.rpt max
+step tile_hold slack_met build/tile/reports/route_timing.rpt min
+step tile_floorplan make tile-check
+step tile_early signoff run signoff/divot_tile.toml --early build/tile/4_place.def --out build/signoff/landing_early_tile
+step tile_equiv make tile-equiv
+
+step me_flow make me-route
+step me_route_drc route_clean build/me/reports
+step me_setup slack_met build/me/reports/route_timing.rpt max
+step me_hold slack_met build/me/reports/route_timing.rpt min
+step me_floorplan make me-check
+step me_early signoff run signoff/divot_me.toml --early build/me/4_place.def --out build/signoff/landing_early_me
+step me_equiv make me-equiv
+
+echo "$listed listed in signoff/pending"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
