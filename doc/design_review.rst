@@ -5,11 +5,17 @@ Divot-ME design review
 The plan was reviewed before design work by working concrete cases through it. The first review read
 it in three passes, for ordinary operation (O), limits, errors and mode changes (L), and budgets
 (B). A second review of the corrected plan found six more cases (R1 to R6). Every finding below has
-been fixed in Divot-ME specification. The fix of B1 has not yet held in layout, because the first
-placed trial of the top found its busiest cut fuller than planned.
+been fixed in Divot-ME specification. The fixes of B2 and B4 have not yet held in layout, and B3 has
+held only up to the top's global route.
 
-Bench runs are ``+test=NAME`` of ``tb/divot_tb.sv``. Physical runs are recorded in ``runs/`` with
-their figures, and a finding whose run is not yet recorded there is not yet covered.
+Bench runs are ``+test=NAME`` of ``tb/divot_tb.sv``: ``workload``, ``edges``, ``lists``,
+``rowdone``, ``backpressure``, ``through_bus``, ``ahb``, ``resets`` and ``reset_min``. All nine pass
+on the present RTL. The bench counts a block as accepted when its fourth row is taken, because up to
+three rows enter before the accept. The ``resets`` and ``reset_min`` runs accept ERROR for an access
+that starts up to about 4 ``hclk`` cycles plus 2 ``clk`` cycles after the core domain leaves reset,
+so they check that bound one ``hclk`` cycle more loosely than Divot-ME interface, Concurrent
+requests, states it. Physical runs are recorded in ``runs/`` with their figures, and a finding whose
+run is not yet recorded there is not yet covered.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +46,7 @@ their figures, and a finding whose run is not yet recorded there is not yet cove
        pass at the same position, so it cannot slide the windows.
      - serious
      - ``cb_`` carries the block position and a picture-start flag.
-     - ``workload``, with varying passes a position
+     - ``workload`` and ``backpressure``, with varying passes a position
    * - O4
      - A row turn reloads 4,096 beats. Whole-beat writes never find a free bank, and credits
        against a one-burst buffer allow 64 beats in flight, about 0.45 beats a cycle at 141
@@ -48,7 +54,7 @@ their figures, and a finding whose run is not yet recorded there is not yet cove
      - serious
      - Landing buffer written a group a cycle and driving ``rready``, window slots as credits,
        next row's first pairs loaded beyond the right edge, row-turn stall stated.
-     - ``workload`` (cycles per pass, row-turn stall), ``backpressure``
+     - ``workload`` (16.00 cycles a pass, row-turn stall 0), ``backpressure``
    * - O5
      - With both through-bus stages gated by ``recon_in_valid``, a lone beat stays in the second
        stage until the next valid beat, so its latency is not two cycles.
@@ -68,7 +74,8 @@ their figures, and a finding whose run is not yet recorded there is not yet cove
      - serious
      - Every ready and valid output gated by its domain's reset, minimum reset lengths in both
        clocks, plain synchronizer flip-flops held inactive in shift.
-     - ``resets``, ``reset_min``, scan shift simulation of every chain
+     - ``resets``, ``reset_min``, and the scan shift checks of the stitched netlists
+       (``checks/``)
    * - L3
      - One beat carries two group columns, but a 16-column window sliding one column a step has
        one free slot. Half of every burst is dropped, and a step costs 512 beats, 133% of the
@@ -87,27 +94,30 @@ their figures, and a finding whose run is not yet recorded there is not yet cove
      - A 70 um spine puts the busiest cut near 86% of the usable tracks, before local nets and the
        rev B ECO.
      - serious
-     - 99.9 um spine, planned at 64% of the busiest cut. The first placed trial measured 81% at
-       x = 50 um, and the spine's placement there is being reworked.
-     - ``runs/``, top global route with overflow and congestion at the busiest cut
+     - 99.9 um spine, planned at 64% of the busiest cut.
+     - ``runs/top_placement_trials.rst``: 48.8% at gcell boundaries after the through-bus
+       repeaters. The global route still overflows (24 after the clock tree).
    * - B2
      - Memory-port registers 190 um from the east edge miss the rev B budget (48% of 709 ps left)
        by up to 41 ps, and rev B may not move them.
      - serious
      - Rev A pins above the fourth north tile, registers and slices within 40 um of the middle of
        the east edge.
-     - ``runs/``, rev A placement timed with the rev B budgets
+     - ``runs/top_placement_trials.rst``. Open: after the top's clock tree the memory port misses
+       setup by up to 441 ps.
    * - B3
      - A first through-bus stage 200 um from the west edge misses the 45% input budget by up to
        60 ps, since its clock gate's enable setup and leaf buffers use up the segment.
      - serious
      - First stage within 50 um of the west edge, second about 150 um from the east edge.
-     - ``runs/``, placed timing of ``recon_in_`` and ``recon_out_`` at SS
+     - ``runs/top_placement_trials.rst``: the middle segment at +92.0 ps on the global route with
+       BUFx12f repeaters. Setup after the top's clock tree is open.
    * - B4
      - A 150 x 125 um tile comes out near 52 to 57% utilization instead of 62%.
      - minor
      - Outline set from the synthesized area at 62%, now 164.0 x 116.6 um.
-     - ``flow/check_floorplan.tcl``, ``runs/``
+     - ``flow/check_floorplan.tcl``, ``runs/tile_route_1.rst``. Not met yet: about 7,100 hold
+       buffers took the routed tile to 68%.
    * - B5
      - The east edge's pins fit only on two layers.
      - minor
@@ -120,7 +130,8 @@ their figures, and a finding whose run is not yet recorded there is not yet cove
        loaded ahead.
      - serious
      - Running pair index across rows, with the slot base sent with each pass.
-     - ``workload`` (width not a multiple of 256 pixels), ``edges``
+     - ``workload`` (width not a multiple of 256 pixels), ``backpressure`` (slot base changing from
+       row to row)
    * - R2
      - The switch copies the shadow lists as they stand, so a picture-start block that arrives
        while software is still writing them runs with a mixed set (new L0 entries with the old L1
@@ -162,5 +173,38 @@ their figures, and a finding whose run is not yet recorded there is not yet cove
 
 The SRAM read with alignment (about 650 of 709 ps, estimate) and the 16-to-2 compression on RVT were
 found tight but not shown to fail. The tile now registers the read data before the alignment and
-splits the compression over two stages. Its pipeline is 11 edges long, and the result latency is 16
-to 17 edges of the 18 allowed.
+splits the compression over two stages. Its pipeline is 11 edges long, and the ``workload`` run
+measured a result latency of 17 edges of the 18 allowed.
+
+
+Model counterexamples
+=====================
+
+The window cache's protocol models found three faults in the design as first written, and the
+pipeline model fails on two unsafe forms of the accept bypass (Divot-ME specification, Protocol
+models). No bench run reproduces any of the three faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Counterexample
+     - Model
+     - Bench run
+   * - Stale mark lost at the switch
+     - messages
+     - None. ``rowdone`` reuses buffer 5 with a new tag while its old picture is resident and in no
+       list, but never lists the old tag again.
+   * - Stale check against the scoreboard's tag
+     - messages
+     - None. ``resets`` restores only buffer 2 after the core reset and sends no row-done message
+       of tag 0 for the picture loaded from its complete entry.
+   * - Lane running past the window
+     - pipeline
+     - None. Every run sends blocks in raster order, so the block position never jumps.
+   * - A pass accepted on a pair that is not valid, with ``pos_ready`` formed without the position
+       compare or with the next position answered from the window's ready bit
+     - pipeline
+     - ``edges``, ``rowdone`` and ``backpressure``. On a copy of the RTL with either change they
+       report wrong results at the first block of a block row, while ``workload`` and ``lists``
+       still pass.

@@ -153,10 +153,12 @@ position one after another. The first block of a picture is block (0, 0) and car
 ``cb_block_y`` below the height). Any other order is outside this interface.
 
 Until the design has accepted a block, it may take up to three of its rows and then hold
-``cb_ready`` low while it waits for the windows or a result entry. Once the block is accepted,
-``cb_ready`` stays high until its 16th row is taken. Every block, including another pass at the same
-position, waits at least four cycles after its first row is taken before it can be accepted, so
-``cb_ready`` is low for a few cycles at each block even with windows ready and results taken.
+``cb_ready`` low while it waits for the windows, a result entry or a list switch. Once the block is
+accepted, ``cb_ready`` stays high until its 16th row is taken. With the windows ready and a result
+entry free, another pass at the same position and the next block in raster order are accepted on
+the second edge after their first row is taken, so such blocks can follow each other at one row a
+cycle. A block at any other position is accepted no earlier than the fifth edge after its first row
+is taken.
 
 Through-bus
 -----------
@@ -645,8 +647,10 @@ means that either order can occur and both are correct.
        effect ends with ERROR, or with OKAY and, for a read, the data from before the reset. Its
        write may or may not have been done, and the reset clears the register in either case.
    * - AHB access and fabric reset
-     - The transfer is dropped with no response, since the bus master is reset too. A write in
-       flight may or may not have reached the core, and is done once or not at all.
+     - The transfer is dropped with no response, since the bus master is reset too. The slave
+       takes no write data while ``hresetn`` is low, so a write cut in its data phase before it
+       has been passed to the core is dropped and never written with other data. A write already
+       passed on is done once.
    * - AHB access in the first cycle after ``hresetn`` rises
      - Captured. Its data phase is extended until the fabric logic is out of reset and the core
        transfer has completed.

@@ -288,11 +288,11 @@ A block is accepted when its first row leaves the skid buffer, which it does in 
 ``pos_valid``, ``pos_ready`` and a free result entry. Behind the registered ``cb_ready``, the input
 register and two skid entries take up to three rows of a waiting block before ``cb_ready`` drops.
 Once a block is accepted, ``cb_ready`` does not drop again for that block, and its rows leave one a
-cycle as they arrive. The input unit presents a block's position only from the edge that takes its
-first row, and ``pos_ready`` rises at the earliest on the fourth edge after that (Window state and
-acceptance), also for another pass at the same position. Every block therefore waits a few cycles
-before it is accepted, while the input register and the skid buffer take its first rows and
-``cb_ready`` then drops. This costs about two cycles a pass at the port (Throughput).
+cycle as they arrive. The input unit presents a block's position from the edge that takes its first
+row. A block at the window's position or at the next position in raster order is accepted at edge
+2, as soon as its centers are clamped, so another pass at the same position or the next block step
+follows the previous pass with no gap at the port. A block at any other position is accepted at the
+earliest at edge 5 (Window state and acceptance).
 
 Rows go to the tiles' ``cur_`` pins through one broadcast register in the middle of the spine. With
 the first row the broadcast carries the block position, slot base, clamped and supplied centers, and
@@ -323,7 +323,8 @@ set are taken in list order (L0 entries, then L1 entries) and assigned as follow
 #. A picture whose buffer and tag match a resident keeps that tile.
 #. Otherwise it takes the empty tile with the lowest index.
 #. Otherwise it replaces a resident that the new set does not name: the highest temporal layer
-   first, then the one assigned earliest, then the lowest tile index.
+   first, then the one assigned at the earliest list switch, then the lowest tile index. Tiles
+   filled in one switch count as equally old.
 
 Entries that name one buffer describe one picture and must agree in tag, temporal layer and complete
 flag, and a list names a buffer at most once. A picture that is in both lists uses one tile. A
@@ -410,14 +411,28 @@ Window state and acceptance
 Each tile's lane keeps, for each slot pair, the bursts not yet issued and the groups not yet written.
 A block is ready when the list switch is done (for a picture-start block or the first block after a
 core reset) and each tile in a list holds, complete and for this block row, all in-picture pairs
-among the block's seven searched pairs. The accept reads this pair state through registers, and a
-refill completes into the pair state one edge after its last credit.
+among the block's seven searched pairs. A refill completes into the pair state one edge after its
+last credit.
 
-``pos_ready`` is registered. The position register, the window register and the tile ready registers
-take an edge each, and the position must be seen unchanged for two edges, so ``pos_ready`` rises at
-the earliest on the fourth edge after a new position appears. It is low for at least three cycles
-after each ``pass_accept``, and while eight passes are in flight. A pass stays in flight, and holds
-the slot pairs it reads, until its ``best_`` results enter the merge.
+The accept reads the pair state through registers. A position here is a window position, the block
+row and the pair p = bx div 2, which both block columns of a pair share. The position register takes
+the waiting block's position, and the window register follows it one edge later. From the window
+register each lane registers two ready bits, one for the window's position and one for the next
+position in raster order (pair p + 1, or pair 0 of the next block row after the row's last pair).
+Each bit is kept with the position it was formed for. ``pos_ready`` is registered and compares the
+waiting position with these two positions, so a block at either of them is answered on the edge
+after its position appears. A block at any other position (a jump) waits until the registers have
+followed it, and ``pos_ready`` rises at the earliest on the fourth edge.
+
+A ready bit can be two edges old when a block is accepted on it. This is safe because the claim
+cursor never passes the landing pair of the window that the bit was formed for, and both positions
+lie inside that window, so no pair that the bit found complete can be reclaimed in between.
+
+The slot mask that a pass in flight holds comes from its accepted position, and ``pass_slot_base``
+is registered from the position input, because the first row can leave one edge after the position
+appears. Apart from the windows and the list switch, ``pos_ready`` is held low only in the cycle
+after a ``pass_accept`` and while eight passes are in flight. A pass stays in flight, and holds the
+slot pairs it reads, until its ``best_`` results enter the merge.
 
 Memory port
 -----------
@@ -436,7 +451,9 @@ level forms each tile's vector and finds the best of the west group (tiles 0, 1,
 east group (tiles 2, 3, 6, 7) per list. The second level compares the two and writes the result
 straight into the result queue. Both levels compare the key {absent, cost, reference index}, where
 absent is 1 for a tile whose picture is not in that list, so the lowest cost wins and ties go to the
-lowest reference index.
+lowest reference index. An absent tile's cost is masked to zero before the compare, because its lane
+was never loaded and an unknown value would make every compare unknown in four-state simulation.
+The absent bit alone places it last, so the choice does not change.
 
 The vector of a tile is (cxc - 8 + j, cyc), where (cxc, cyc) is the clamped center that the tile
 searched around, which is the L0 center if its picture is in L0 even for the L1 result. The clamped
@@ -452,11 +469,17 @@ Through-bus
 -----------
 
 ``recon_in_`` passes two register stages and leaves as ``recon_out_`` exactly two cycles later. The
-first stage stands within 50 um of the west edge, and the second 140 to 160 um from the east edge,
-which gives the long middle segment a whole cycle. The stages are not retimed, and the valid bits
-are not gated. The first data stage is clock-gated by ``recon_in_valid`` and the second by the first
-stage's valid bit, so a lone beat still leaves after two cycles and the data are held while valid is
-low.
+first stage stands in a 4 um column that ends 50 um from the west edge, and the second in a 4 um
+column that starts 150 um from the east edge, which gives the long middle segment a whole cycle. The
+stages are not retimed, and the valid bits are not gated. The first data stage is clock-gated by
+``recon_in_valid`` and the second by the first stage's valid bit, so a lone beat still leaves after
+two cycles and the data are held while valid is low.
+
+The middle segment is driven by BUFx12f (LVT) repeaters, one beside each first-stage register and
+the others at a 100 um pitch, and its nets are routed on M6 and M7. The valid bit's reset gate and
+the registers' inverters stand beside the second stage. The repeaters are placed by the flow, not by
+timing repair, because the repair steps had shrunk the placer's buffers on this segment while other
+paths missed.
 
 Register block and clock crossing
 ---------------------------------
@@ -472,8 +495,11 @@ phase is extended until the register logic is out of reset and the core transfer
 The slave ignores ``ahb_haddr[1:0]`` and serves SEQ like NONSEQ. ``ahb_hrdata`` changes only at the
 end of a read and is not reset. An access gets ERROR while the fabric end sees the core domain in
 reset, which includes the first ``hclk`` cycle after ``rst_n`` rises. An access that the core reset
-catches in flight ends with ERROR, or with OKAY and, for a read, the data from before the reset. A
-fabric reset drops a transfer in flight, and a write may or may not have reached the core.
+catches in flight ends with ERROR, or with OKAY and, for a read, the data from before the reset.
+
+The slave takes no write data while ``hresetn`` is low. A fabric reset drops a transfer in flight,
+and a write that it cuts in its data phase, before the slave has passed it to the core, is dropped
+and never written with other data. A write already passed on completes in the core.
 
 
 Latency
@@ -502,8 +528,8 @@ port.
      - merge second level into the result queue's output register, ``res_valid``
 
 A last row that finds a row waiting ahead of it in the skid buffer leaves one edge later. The
-testbench measures 16 to 17 edges against the limit of 18. The bound holds while ``res_ready`` is
-high.
+largest latency in the workload run is 17 edges against the limit of 18. The bound holds while
+``res_ready`` is high.
 
 
 Throughput
@@ -559,11 +585,10 @@ are the cycles of a picture's first and last ``res_valid`` and N is the number o
 leaves out the picture-start fill, which lies before the first pass, and includes the row turns.
 The limit is 16.0.
 
-The workload run of the testbench on the present RTL measured 18.04 cycles a pass, which misses the
-limit. That run counts at the ``cb_`` port instead, 15,570 cycles from the first row of its first
-pass to the last row of its 864th. The cause is the wait for ``pos_ready`` at every block (Input
-and broadcast). The same run reported wrong results for 499 passes, so the figure is provisional.
-Its result latency was 17 edges and its row-turn stall 0 cycles.
+The workload run of the testbench (``+test=workload``) measured 16.00 cycles a pass (13,808 cycles
+over 864 passes), which meets the limit, with a result latency of 17 edges and a row-turn stall of 0
+cycles. It varies the passes from 22 to 26 a position, 24 on average, with a memory latency of 120
+cycles from the address handshake to the first beat.
 
 
 Resets
@@ -695,8 +720,8 @@ synchronizers each stand behind a wrapper module.
 Floorplan
 =========
 
-The outline is set from the synthesized area. The figures of the top below are from the first
-placed trial of the top, which is being reworked.
+The outline is set from the synthesized area. The figures of the top below are from its placed
+trials (``runs/top_placement_trials.rst``). The top has not yet been routed.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +730,7 @@ placed trial of the top, which is being reworked.
    * - Item
      - Value
    * - Tile
-     - 164.0 x 116.6 um (3,037 sites by 432 rows), sized for 62% utilization
+     - 164.0 x 116.6 um (3,037 sites by 432 rows), sized for 62% utilization, routed at 68%
    * - Channels between tiles in a row
      - 10.26 um in the first placed trial, plain, blocked for cells
    * - Spine
@@ -727,12 +752,18 @@ planned 148 : 106 shape. It is then made at least 16 um taller than an SRAM, for
 registers and a tapped row area, and rounded to whole sites (0.054 um) and an even number of rows
 (0.27 um), so that the MX copies keep their rails. The rails stop 10 sites short of each side edge.
 
-The four SRAMs stand upright against the tile's north edge (R0 view), in the orientations MY, R0,
-MY and R0 from west to east. The middle two stand back to back, so that the pin edges face two
-logic columns of about 48 um. The interface registers lie along the south edge. The tile's 603 signal
-pins lie on M5 along the south edge in the order of the spine's buses (``cur_``, ``fill_``,
-``best_``, ``cfg_``, ``scan_``), with ``clk`` and ``rst_n`` in the middle. Both rows then line up
-with the spine. The tile routes signals on M2 to M6 and its clock on M4 to M6.
+The four SRAMs stand upright against the tile's north edge (R0 view), in the orientations MY, R0, MY
+and R0 from west to east. The middle two stand back to back, so that the pin edges face two logic
+columns of about 48 um. They are kept apart by the M4 spacing of their edge shapes, rounded up to
+whole sites, because a gap of less than one site breaks that spacing. The interface registers lie
+along the south edge. The tile's 603 signal pins lie on M5 along the south edge in the order of the
+spine's buses (``cur_``, ``fill_``, ``best_``, ``cfg_``, ``scan_``), with ``clk`` and ``rst_n`` in
+the middle. Both rows then line up with the spine. The tile routes signals on M2 to M6 and its clock
+on M4 to M6. Gaps in the rows are filled with fill cells only, and no decap cells are placed.
+
+Hold repair of the routed tile added about 7,100 buffers, about 2,400 of them on scan links and most
+of the rest on the landing buffer's paths into the SRAM pins. They took the routed utilization to
+68%, so the 62% target is not met yet.
 
 Spine height
 ------------
@@ -765,11 +796,10 @@ M4 (0.048 um pitch) and M6 (0.064 um) run west to east and give 2,083 and 1,562 
 3,645 together. The M6 power straps take about 220, which leaves 3,425, and the router's 25% reserve
 leaves 2,570. The estimate was therefore 64% at the busiest cut.
 
-The first placed trial of the top found more. Its global route crosses the spine at x = 50 um with
-2,172 wires on M4 and M6, which is 81% of the 2,672 tracks left there after the reserve, and leaves
-4 wires of overflow on 4 gcell edges. Every other cut sampled at 50 um steps is at most 47% full.
-The cut at x = 50 um is the east edge of the first through-bus stage's region, where the through-bus,
-the broadcast and the refill fan-out start together. The spine's placement there is being reworked.
+The busiest cut is measured on the top's global route at gcell boundaries. It was 51.6% full in the
+first placed trial and 48.8% after the through-bus repeaters (Through-bus), below the 64% estimate.
+The global route still overflows, by 4 in those trials and by 24 near the memory port's registers in
+the trial with the clock tree.
 
 Block outline
 -------------
@@ -798,9 +828,9 @@ The spine's logic is placed in regions along its length, where W is the block wi
    * - input unit
      - 0 to 20 um
    * - first through-bus stage
-     - 20 to 50 um
+     - 46 to 50 um
    * - second through-bus stage
-     - W - 160 to W - 140 um
+     - W - 150 to W - 146 um
    * - memory-port register slices
      - W - 40 to W - 20 um, within 40 um of the spine's middle line
    * - result queue
@@ -861,40 +891,56 @@ its clock gate stand within 50 um of the west edge, and the input registers at t
 Clock tree
 ==========
 
-The ``clk`` root sits in the middle of the spine. A balanced trunk on M6 and M7 reaches the eight
-tile clock pins at equal length, earlier than the spine's registers by the tile's own insertion
-delay, so that tile and spine registers are clocked together. The tile's SRAM clock pins hang on its
-register tree, not on a separate macro tree, so that they fall within its skew budget. ``hclk`` has
-its own small tree, which is not balanced with ``clk``.
+The ``clk`` root sits in the middle of the spine. A trunk built as an H-tree on M6 and M7 reaches
+the eight tile clock pins at equal wire length, earlier than the spine's registers by the tile's own
+insertion delay, so that tile and spine registers are clocked together. The spine's registers hang
+on one branch beside the root and its clock gates on another, and the tree builder makes the trees
+below them. The gated registers would otherwise come a gate and a subtree later than the rest. The
+tile's insertion is taken from the tile's SS timing view at the slew that the trunk gives at the
+pin, about 166 ps, and replaces the 250 ps budget. ``hclk`` has its own small tree, which is not
+balanced with ``clk``.
+
+In the tile the SRAM clock pins are taken off the clock before the tree is built, because the
+builder would give them a tree of their own that reaches them long before the registers. Each SRAM
+then gets its own BUFx12f (SLVT) beside its clock pin, fed from the register tree two stages above
+the leaves, so the SRAMs are clocked 60 to 90 ps ahead of the registers at SS. This is for hold on
+the SRAM address pins, which need 50 ps. At the leaves' latency the address paths from the landing
+buffer could not meet hold at FF and setup at SS together. The register tree uses SLVT buffers
+BUFx4 to BUFx16f and a BUFx24 root, with a skew bound of 20 ps and a slew aim of 75 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 24 30
 
-   * - Budget at SS
-     - Value
+   * - At SS
+     - Budget
+     - As built
    * - insertion at any register, across the hierarchy
      - 650 ps
+     - 555.5 ps (first tree of the top)
    * - skew between any two registers, across the hierarchy
      - 120 ps
-   * - tile insertion, clock pin to registers and SRAMs
+     - 30.7 ps (first tree of the top)
+   * - tile insertion, clock pin to registers
      - 250 ps
-   * - tile internal skew
+     - 225 to 235 ps (nominal)
+   * - tile internal skew between registers
      - 40 ps
+     - built with a 20 ps bound
    * - top trunk to the tile clock pins
      - 400 ps, matched within 30 ps
+     -
    * - spread of the spine registers' arrivals
      - 50 ps
+     -
 
-The worst skew, between a spine register and a tile register, is the sum of the last three lines,
-120 ps. The tile's measured insertion from its timing view replaces the 250 ps budget when the trunk
-is built.
-
+The worst skew, between a spine register and a tile register, is the sum of the last three budgets,
+120 ps. The SRAMs' early clock is intended and is not counted as skew.
 
 Power grid
 ==========
 
-Each level has M1 and M2 rails. The tile adds M5 straps of 0.12 um every 5.4 um and M6 straps of
+Each level has M1 and M2 rails. The tile adds M5 straps of 0.12 um every 4.32 um and M6 straps of
 0.288 um every 10.8 um, and its M6 straps are its supply pins. The top adds M7 straps of 0.544 um at
 a pitch of 10.8 um for each net over the whole block, which join the tiles' M6 straps and the spine's
 grid. The M6 to M7 vias are placed at the kit's V6 cut pitch of 0.078 um. The block is fed from the
@@ -919,6 +965,45 @@ The levels' drops add, and the 2.5% limit is shared out.
 
 The top gets the larger share because its M7 grid carries all tiles' current from the source points.
 At 3.5 mW each (Divot-ME requirements, Floorplan), the four SRAMs of a tile draw 20 mA at 0.70 V.
+
+The tile's M5 pitch was 5.4 um in its first sign-off run, which read a static drop of 1.085% on VDD
+and 1.016% on VSS against the 1.0% limit (``runs/tile_route_1.rst``). The pitch was narrowed to
+4.32 um to bring the rails' share under the limit. Sign-off has not yet measured the drop at the new
+pitch, so the tile's limit is not yet shown to be met.
+
+
+Layout status
+=============
+
+The tile's first whole sign-off run was made on the flow of commit f35ec6b and is recorded in
+``runs/tile_route_1.rst``. Every check passed except the static drop and the check of the run
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Tile, first sign-off run
+     - Result
+     - Limit
+   * - setup slack, SS
+     - +65.6 ps
+     - 0
+   * - hold slack
+     - +12.3 ps
+     - 0
+   * - static drop, VDD and VSS
+     - 1.085% and 1.016%
+     - 1.0%
+   * - power, TT, sustained workload
+     - 62.2 mW
+     -
+   * - synthesized cells
+     - 33,911
+     -
+
+The top is placed and has a first clock tree, but its setup after the tree is still open and it is
+not yet routed (``runs/top_placement_trials.rst``).
 
 
 Rev B ECO
@@ -972,14 +1057,17 @@ assertion. It checks that:
 - from every state a waiting block can still be accepted.
 
 The pipeline model is the pass-accept and prefetch pipeline, one rule firing per clock edge, with
-the RTL's registers and tables: the position register and its stability count, the window
-register, the tile ready registers and ``pos_ready``, the shared claim cursor, the pair held by each
-slot, each tile's lane (bursts not issued and groups not written by slot, work slot, step count,
-release register), the passes in flight, the arbiter's winner register, the tag queue and the
-registered landing credits. The accept reads the pair state through the ready registers, and a
-refill completes into the pair state one edge after its credit. It checks that an accepted pair
-stays valid while its pass is in flight, that no burst is issued for rows that the scoreboard has
-withdrawn, and that a waiting block can always be accepted.
+the RTL's registers and tables: the position register, the window register, each tile's ready
+registers for the window's position and the next one with the positions they were formed for,
+``pos_ready``, the shared claim cursor, the pair held by each slot, each tile's lane (bursts not
+issued and groups not written by slot, work slot, step count, release register), the passes in
+flight, the arbiter's winner register, the tag queue and the registered landing credits. The accept
+reads the pair state through the ready registers, and a refill completes into the pair state one
+edge after its credit. ``pos_ready`` compares the waiting position with the ready registers'
+positions, not with the window register, so a ready bit up to two edges old can accept a pass, as in
+the RTL (Window state and acceptance). It checks that an accepted pair stays valid while its pass is
+in flight, that no burst is issued for rows that the scoreboard has withdrawn, and that a waiting
+block can always be accepted.
 
 .. list-table::
    :header-rows: 1
@@ -995,17 +1083,17 @@ withdrawn, and that a waiting block can always be accepted.
      - 2 tiles, 2 slot pairs, 2 buffers, 2 tags, 3 positions
      - 10,732,659
      - 65,457,670
-     - 212 s
+     - about 205 s
      - no error
    * - pipeline
      - 2 tiles, 2 slot pairs, 3 positions, 2 bursts and 2 passes in flight
-     - 16,553
-     - 237,215
+     - 17,423
+     - 256,885
      - 2 s
      - no error
 
 Both runs use three threads. Each check was seen to fail on a variant of a model with one rule
-removed:
+removed or weakened:
 
 .. list-table::
    :header-rows: 1
@@ -1030,23 +1118,25 @@ removed:
      - release register not cleared by a scoreboard change
      - a burst was issued for rows that the scoreboard does not release now
    * - pipeline
-     - ``pos_ready`` one edge after the window register
+     - ``pos_ready`` without the position compare
+     - a pass was accepted on a pair that is not valid
+   * - pipeline
+     - the next position answered from the window's ready bit
      - a pass was accepted on a pair that is not valid
 
 Counterexamples
 ---------------
 
-The models found three faults in the design as first written. Each is fixed in the RTL and becomes
-a test of one run of the testbench (``+test=`` of ``tb/divot_tb.sv``). None of the three runs
-contains its case yet, and until they do these fixes are checked only by the models.
+The models found three faults in the design as first written. Each is fixed in the RTL. No run of
+the testbench reproduces any of the three yet (Divot-ME design review, Model counterexamples), so
+these fixes are checked only by the models. The table gives the test that each case needs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 50 50
 
    * - Fault and fix
-     - Bench test
-     - Run
+     - Bench test needed
    * - Stale mark lost at the switch (messages). The tile assignment was computed at COMMIT and
        copied at the switch, which discarded a drop taken in between, so a resident whose buffer
        had been reused twice (tag back to its old value) kept its tile and its old pixels. The
@@ -1054,7 +1144,6 @@ contains its case yet, and until they do these fixes are checked only by the mod
      - Reuse the buffer of a resident that no list names, send a row-done message of the new tag
        between COMMIT and the picture start, then list that buffer with the old tag again. The tile
        must be reloaded, and the results must match the reloaded picture.
-     - ``rowdone``
    * - Stale check against the scoreboard's tag (messages). A core reset returns every scoreboard
        tag to 0, so a row-done message with tag 0 for a buffer whose resident had tag 1 did not look
        like a new tag. A resident is now dropped when a row-done message or BUF_ROWS write names its
@@ -1062,7 +1151,6 @@ contains its case yet, and until they do these fixes are checked only by the mod
      - After a core reset with no restore write for buffer b, load (b, tag 1) from a complete list
        entry, drop it from the lists, and send a row-done message of (b, tag 0). SLOT_VALID must show
        the tile empty.
-     - ``resets``
    * - Lane running past the window (pipeline). After the block position jumped without a picture
        start, the claim cursor reclaimed a slot whose pair one tile had not yet issued, so that
        tile's step count passed the window and it fetched pairs out of order. A claim now waits
@@ -1070,7 +1158,6 @@ contains its case yet, and until they do these fixes are checked only by the mod
      - Move the block position ahead by more than the window without a picture start while one
        tile's picture is not released, then release it. Every block must be accepted, and each
        tile's bursts must come in pair order.
-     - ``rowdone``
 
 The third case needs a jump of the block position that the raster order of Divot-ME interface,
 Current block, does not produce, so its bench test drives the port outside that order.
@@ -1080,9 +1167,10 @@ Decisions
 
 The models settled the following rules, which the sections above state where they belong:
 
-- ``pos_ready`` is registered, rises at the earliest on the fourth edge after a new position
-  appears, and is low for at least three cycles after each ``pass_accept``. The input unit holds
-  ``pos_*`` until the block is accepted (Window state and acceptance).
+- ``pos_ready`` is registered. A block at the window's position or the next one is answered on the
+  edge after its position appears, from ready registers tagged with their positions, and any other
+  position waits until the fourth edge. The input unit holds ``pos_*`` until the block is accepted
+  (Window state and acceptance).
 - The first block after a core reset is handled as a picture start (Operation).
 - COMMIT sets the commit bit at once and starts a 16-cycle check. List writes are ignored while the
   bit is set or the check runs, and a LIST_LEN field above 8 is taken as 8 (Slot map and list
