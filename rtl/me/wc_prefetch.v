@@ -153,8 +153,15 @@ module wc_prefetch (
       live[cur_slot] <= 1'b1;
       id_by[cur_slot] <= cur_by;
       id_q[cur_slot] <= cur_q;
-      ty_first_slot[9*cur_slot +: 9] <= ty_first;
-      bursts_slot[4*cur_slot +: 4] <= bursts;
+
+      // write the slot fields through constant selects, because Yosys writes a variable
+      // part-select on the left back as a select from a negative base, which Verilator misreads
+      for (s = 0; s < 8; s = s + 1) begin
+        if (cur_slot == s[2:0]) begin
+          ty_first_slot[9*s +: 9] <= ty_first;
+          bursts_slot[4*s +: 4] <= bursts;
+        end
+      end
     end
   end
 
