@@ -98,3 +98,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 budget $core $core_period 0.40 [get_ports $scan_inputs] [get_ports $scan_outputs]
 budget $fabric $fabric_period 0.40 [get_ports {scan_in[16]}] [get_ports {scan_out[16]}]
+
+# With scan_en at 0 no scan flip-flop loads its scan input, and the tester
+# reads scan_out only in shift, where the shift constraints time both at
+# 10 ns. The tile's timing view still carries its scan_in arcs, so setup is
+# cut from the scan inputs and to the scan outputs, and hold stays checked.
+# The equivalence runs of both levels hold scan_en at 0 and prove every
+# register equal to the RTL, in which no register loads scan_in.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

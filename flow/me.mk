@@ -1,5 +1,5 @@
 # divot_me: synthesis, floorplan, power grid, pins, placement, clock tree,
-# global route
+# global and detailed route, GDS
 # run from the project's root: make -f flow/me.mk me
 
 include tools/tools.mk
@@ -59,17 +59,34 @@ export ME_INPUT_CELLS ?= u_input.*
 export ME_THROUGH_WEST_CELLS ?= u_through_west.*
 export ME_THROUGH_EAST_CELLS ?= u_through_east.*
 export ME_MEMORY_PORT_CELLS ?= u_wincache.u_ar_channel.fifo_* u_wincache.u_ar_channel.arvalid_q* \
-  u_wincache.u_fill.slice* u_wincache.u_fill.rready_q*
+  u_wincache.u_ar_channel.free_slots* u_wincache.u_fill.slice* u_wincache.u_fill.rready_q*
 export ME_RESULT_CELLS ?= u_result_queue.*
+# the memory port's fence at the middle of the east edge: its depth from the
+# edge and its height, in um
+export ME_MEMORY_PORT_DEPTH ?= 40
+export ME_MEMORY_PORT_HEIGHT ?= 40
+# the rev A memory port's pins over this much of the north edge (um) at its
+# east end, about the least that holds them at every other free M7 track
+export ME_MEMORY_PIN_SPAN ?= 80
+# the broadcast registers in a column this wide (um) in the middle of the
+# spine
+export ME_HUB_CELLS ?= u_broadcast.*
+export ME_HUB_WIDTH ?= 30
 export ME_PLACE_DENSITY ?= 0.6
 
 # through-bus: each stage in a column this wide, the first ending at the
-# west mark and the second starting at the east mark (um from each edge);
-# repeaters at a regular pitch on the middle segment, routed on M6 and M7
-export ME_THROUGH_COLUMN ?= 4
+# west mark and the second starting at the east mark (um from each edge).
+# In a 4 um column the first stage's hold buffers found no room and missed
+# by 29 ps at the fast corner.
+# Repeaters stand at a regular pitch on the middle segment, each column in
+# three lanes this far apart, and are routed on M6 and M7. At 125 um the
+# four columns stay clear of the spine's middle, where the clock root and
+# the broadcast registers stand.
+export ME_THROUGH_COLUMN ?= 8
 export ME_THROUGH_WEST_MARK ?= 50
 export ME_THROUGH_EAST_MARK ?= 150
-export ME_THROUGH_PITCH ?= 100
+export ME_THROUGH_PITCH ?= 125
+export ME_THROUGH_STAGGER ?= 4
 export ME_THROUGH_BUFFER ?= BUFx12f_ASAP7_75t_L
 export ME_THROUGH_REGISTER ?= DFFHQNx3_ASAP7_75t_L
 export ME_THROUGH_INVERTER ?= INVx3_ASAP7_75t_L
@@ -92,10 +109,18 @@ export ME_HOLD_MARGIN ?= 5
 # routing settings
 export ME_SIGNAL_LAYERS ?= M2-M7
 export ME_CLOCK_LAYERS ?= M4-M7
+export ME_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+# fill of every threshold flavour, since a gap takes the implant of the cells beside it
+export ME_FILL_CELLS ?= $(foreach vt,$(ME_LAYOUT_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-.PHONY: me me-synth me-floorplan me-grid me-pins me-place me-timing me-cts me-route me-picture
+# the GDS merge takes the kit's cell layouts and the tile's own GDS; the SRAM
+# inside the tile has no layout and stays a black box
+ME_TILE_GDS ?= build/tile/divot_tile.gds
+ME_GDS_FILES := $(foreach vt,$(ME_LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ME_TILE_GDS)
 
-me: me-grid me-timing me-route me-picture
+.PHONY: me me-synth me-floorplan me-grid me-pins me-place me-timing me-cts me-groute me-route me-gds me-picture
+
+me: me-grid me-timing me-gds me-picture
 me-synth: $(ME_NETLIST)
 me-floorplan: $(ME_BUILD)/1_floorplan.odb
 me-grid: $(ME_BUILD)/2_grid.odb $(ME_BUILD)/power_sources.toml
@@ -103,13 +128,15 @@ me-pins: $(ME_BUILD)/3_pins.odb
 me-place: $(ME_BUILD)/4_place.odb
 me-timing: $(ME_BUILD)/reports/place_revA.rpt $(ME_BUILD)/reports/place_revB.rpt
 me-cts: $(ME_BUILD)/5_cts.odb
+me-groute: $(ME_BUILD)/6_1_groute.odb
 me-route: $(ME_BUILD)/6_route.odb
-me-picture: $(ME_BUILD)/reports/4_place.png
+me-gds: $(ME_BUILD)/divot_me.gds
+me-picture: $(ME_BUILD)/reports/4_place.png $(ME_BUILD)/reports/me_routed.png
 
 $(ME_NETLIST): $(ME_RTL) $(ME_SDC) $(ME_TILE_LIB) tools/synth.tcl
 	$(call synthesize,divot_me,$(ME_RTL),$(ME_SDC),,$(ME_SYNTH_LIB_FILES) $(ME_TILE_LIB),$@)
 
-$(ME_BUILD)/1_floorplan.odb: $(ME_NETLIST) $(ME_TILE_LEF) flow/me/1_floorplan.tcl
+$(ME_BUILD)/1_floorplan.odb: $(ME_NETLIST) $(ME_TILE_LEF) flow/me/1_floorplan.tcl $(FLOW_HOOKS)/top_design.tcl
 	$(call pnr_stage,me,1_floorplan,$(ME_BUILD))
 
 $(ME_BUILD)/2_grid.odb: $(ME_BUILD)/1_floorplan.odb flow/me/2_grid.tcl flow/me/load.tcl
@@ -146,14 +173,34 @@ $(ME_BUILD)/5_cts.odb: $(ME_BUILD)/4_place.odb flow/me/5_cts.tcl flow/me/load.tc
 	mkdir -p $(ME_BUILD)/reports
 	$(call pnr_stage,me,5_cts,$(ME_BUILD))
 
-# global route, the busiest cut of the spine and timing on the routes
-$(ME_BUILD)/6_route.odb: $(ME_BUILD)/5_cts.odb flow/me/6_route.tcl flow/me/load.tcl \
+# global route with repairs, the busiest cut of the spine and timing on the
+# routes
+$(ME_BUILD)/6_1_groute.odb: $(ME_BUILD)/5_cts.odb flow/me/6_1_groute.tcl flow/me/load.tcl \
   $(FLOW_HOOKS)/net_layers.tcl
+	mkdir -p $(ME_BUILD)/reports
+	$(call pnr_stage,me,6_1_groute,$(ME_BUILD))
+
+# detailed route, fill, routed timing on extracted wires
+$(ME_BUILD)/6_route.odb: $(ME_BUILD)/6_1_groute.odb flow/me/6_route.tcl flow/me/load.tcl \
+  $(FLOW_HOOKS)/net_layers.tcl $(FLOW_HOOKS)/routed.tcl
 	mkdir -p $(ME_BUILD)/reports
 	$(call pnr_stage,me,6_route,$(ME_BUILD))
 
+# the GDS is merged in KLayout from the routed DEF, the way the tile's is
+$(ME_BUILD)/divot_me.gds: $(ME_BUILD)/6_route.odb $(ME_TILE_GDS) flow/tile/7_gds.py
+	GDS_TOP=divot_me GDS_DEF=$(ME_BUILD)/6_route.def GDS_OUT=$@ GDS_CELL_FILES='$(ME_GDS_FILES)' \
+	  LEF_FILES='$(ME_LEF_FILES) $(ME_TILE_LEF)' GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -r flow/tile/7_gds.py > $(ME_BUILD)/logs/7_gds.log 2>&1 \
+	  || { tail -n 30 $(ME_BUILD)/logs/7_gds.log; exit 1; }
+
 $(ME_BUILD)/reports/%.png: $(ME_BUILD)/%.odb flow/me/picture.tcl
 	mkdir -p $(ME_BUILD)/reports
-	BUILD_DIR=$(ME_BUILD) ME_PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(ME_BUILD) ME_PICTURE_STAGE=$* ME_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/me/picture.tcl > $(ME_BUILD)/logs/picture_$*.log 2>&1 \
 	  || { tail -n 30 $(ME_BUILD)/logs/picture_$*.log; exit 1; }
+
+$(ME_BUILD)/reports/me_routed.png: $(ME_BUILD)/6_route.odb flow/me/picture.tcl
+	mkdir -p $(ME_BUILD)/reports
+	BUILD_DIR=$(ME_BUILD) ME_PICTURE_STAGE=6_route ME_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/me/picture.tcl > $(ME_BUILD)/logs/picture_6_route.log 2>&1 \
+	  || { tail -n 30 $(ME_BUILD)/logs/picture_6_route.log; exit 1; }

@@ -11,6 +11,7 @@ foreach sdc $::env(ME_SDC) {
     read_sdc $sdc
 }
 source $::env(FLOW_HOOKS)/design.tcl
+source $::env(FLOW_HOOKS)/top_design.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -57,8 +57,10 @@ proc tile_span {name} {
     return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
 }
 
-# north: rev A memory port above the fourth north tile
-spread_pins {m_axi_*} north {*}[tile_span u_tile3]
+# north: rev A memory port above the east end of the fourth north tile, over
+# the port's fence, so that its wires come straight down to the registers
+set die_east [expr {double([$die xMax]) / $dbu}]
+spread_pins {m_axi_*} north [expr {$die_east - $::env(ME_MEMORY_PIN_SPAN)}] $die_east
 
 # south: fabric side and scan over the western tiles, clk in the middle
 # channel, row-done and the core reset over the eastern tiles

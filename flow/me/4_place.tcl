@@ -55,13 +55,33 @@ set east_mark [expr {$die_width - $::env(ME_THROUGH_EAST_MARK)}]
 fence through_east $::env(ME_THROUGH_EAST_CELLS) \
     [list [list $east_mark $band_low [expr {$east_mark + $column}] $band_high]]
 
-# memory port registers and their arready and rready slices within 40 um of
-# the middle of the east edge, where rev B puts the port
+# Memory port registers and their arready and rready slices at the middle
+# of the east edge, in front of the 30 um that rev B gives the port's pins.
+# No rev A pin stands there, so the fence stops no wire to the edge, where a
+# fence 20 um off the edge and 80 um tall had walled off the through-bus and
+# result wires and overflowed above and below it.
+set memory_depth $::env(ME_MEMORY_PORT_DEPTH)
+set memory_half [expr {$::env(ME_MEMORY_PORT_HEIGHT) / 2.0}]
+set memory_low [expr {$band_middle - $memory_half}]
+set memory_high [expr {$band_middle + $memory_half}]
 fence memory_port $::env(ME_MEMORY_PORT_CELLS) \
-    [list [list [expr {$die_width - 40}] [expr {$band_middle - 40}] [expr {$die_width - 20}] [expr {$band_middle + 40}]]]
+    [list [list [expr {$die_width - $memory_depth}] $memory_low $die_width $memory_high]]
 
-# result registers along the east edge
-fence results $::env(ME_RESULT_CELLS) [list [list [expr {$die_width - 20}] $band_low $die_width $band_high]]
+# result registers along the east edge, above and below the memory port
+fence results $::env(ME_RESULT_CELLS) [list \
+    [list [expr {$die_width - 20}] $band_low $die_width $memory_low] \
+    [list [expr {$die_width - 20}] $memory_high $die_width $band_high]]
+
+# The broadcast registers, which drive all eight tiles, stand in the middle
+# of the spine. Placed by their drivers they went to the west end, up to
+# 580 um from the far tiles' pins. A strip along the spine's middle line
+# stays free for the clock root and trunk buffers.
+set hub_half [expr {$::env(ME_HUB_WIDTH) / 2.0}]
+set die_middle [expr {$die_width / 2}]
+set clock_half 3
+fence hub $::env(ME_HUB_CELLS) [list \
+    [list [expr {$die_middle - $hub_half}] $band_low [expr {$die_middle + $hub_half}] [expr {$band_middle - $clock_half}]] \
+    [list [expr {$die_middle - $hub_half}] [expr {$band_middle + $clock_half}] [expr {$die_middle + $hub_half}] $band_high]]
 
 global_placement -timing_driven -density $::env(ME_PLACE_DENSITY)
 
@@ -109,9 +129,13 @@ foreach inst $logic {
     }
 }
 
-# repeaters, the first beside the register
+# Repeaters, the first beside the register. The others of each column are
+# set in three staggered lanes, because 513 repeaters in one line crowded the
+# router where their wires drop from M6 to their pins.
 set pitch [expr {$::env(ME_THROUGH_PITCH) * $dbu}]
+set stagger [expr {$::env(ME_THROUGH_STAGGER) * $dbu}]
 set repeaters {}
+set lane 0
 foreach register [through_bus_registers] {
     set net [[output_term $register] getNet]
     set loads [input_terms $net]
@@ -127,8 +151,10 @@ foreach register [through_bus_registers] {
     lassign [$register getLocation] x0 y0
     set x0 [expr {$x0 + [[$register getMaster] getWidth]}]
     set count [expr {max(1, int(ceil(double($x1 - $x0) / $pitch)))}]
+    set offset [expr {$stagger * ($lane % 3 - 1)}]
+    incr lane
     for {set i 0} {$i < $count} {incr i} {
-        set x [expr {($x0 + ($x1 - $x0) * $i / double($count)) / $dbu}]
+        set x [expr {($x0 + ($x1 - $x0) * $i / double($count) + ($i > 0 ? $offset : 0)) / $dbu}]
         set y [expr {($y0 + ($y1 - $y0) * $i / double($count)) / $dbu}]
         set repeater [insert_buffer -buffer_cell $::env(ME_THROUGH_BUFFER) -net [$net getName] -location [list $x $y] \
             -buffer_name through_repeater -net_name through_wire]

@@ -307,12 +307,24 @@ foreach corner {slow fast} {
 }
 close $output
 
-# setup at the slow corner, hold at both
-repair_timing -setup -hold -hold_margin $::env(ME_HOLD_MARGIN)
+# setup first, then hold at both corners
+# Hold repair runs on its own and may not take setup slack, since in one call
+# its buffers went onto port paths that missed setup already (res_ready took
+# five of them, 170 ps).
+repair_timing -setup
+detailed_placement
+estimate_placed
+repair_timing -hold -hold_margin $::env(ME_HOLD_MARGIN)
 detailed_placement
 check_placement
 estimate_placed
 
+set output [open $reports/cts_timing.rpt a]
+foreach corner {slow fast} {
+    puts $output [format "after repair, %s corner: setup %.1f ps, hold %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+close $output
 report_tns >> $reports/cts_timing.rpt
 report_wns >> $reports/cts_timing.rpt
 report_worst_slack -max >> $reports/cts_timing.rpt

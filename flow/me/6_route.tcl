@@ -1,109 +1,54 @@
-set previous 5_cts
+set previous 6_1_groute
+set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+set reports $::env(BUILD_DIR)/reports
 
-# the router keeps a quarter of every layer in reserve
+# the layer ranges of the global route hold here too
 set_routing_layers -signal $::env(ME_SIGNAL_LAYERS) -clock $::env(ME_CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ME_SIGNAL_LAYERS) 0.25
-
-# the through-bus repeaters' nets stay on the upper layers
 set layer_nets [through_bus_wires]
 set layer_range $::env(ME_THROUGH_LAYERS)
 source $::env(FLOW_HOOKS)/net_layers.tcl
-
-# so does the clock trunk to the tiles
 set layer_nets [clock_trunk_nets]
 set layer_range $::env(ME_TRUNK_LAYERS)
 source $::env(FLOW_HOOKS)/net_layers.tcl
 
-set congestion_file $::env(BUILD_DIR)/reports/congestion.rpt
-file delete $congestion_file
-global_route -allow_congestion -congestion_report_file $congestion_file \
-    -guide_file $::env(BUILD_DIR)/6_route.guide
+# detailed route, signals from M2 to M7, pin access on M1
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set hold_margin $::env(ME_HOLD_MARGIN)
+set rcx_rules $::env(ME_RCX_RULES)
+source $::env(FLOW_HOOKS)/routed.tcl
 
-# overflow, summed over the gcell edges of the router's congestion report
-set overflow 0
-set crowded 0
-if {[file exists $congestion_file]} {
-    set input [open $congestion_file]
-    foreach line [split [read $input] \n] {
-        if {[regexp {congestion:(\d+)} $line -> excess]} {
-            incr overflow $excess
-            incr crowded
-        }
-    }
-    close $input
-}
+# the kit's technology LEF has no antenna rules, so this check finds nothing
+# unless the LEF changes
+check_antennas -report_file $reports/route_antenna.rpt
 
-# busiest cut: the horizontal wires that cross each vertical line through the
-# spine, against the tracks of the spine band
-# The lines are the gcell boundaries. A guide that only reaches a pin stays
-# within one gcell and crosses none, so a cut through a column of dense cells
-# counts their wires, not their pin patches.
-set band_low [expr {int(round(([floorplan_value spine_low] + [floorplan_value spine_gap]) * $dbu))}]
-set band_high [expr {int(round(([floorplan_value spine_high] - [floorplan_value spine_gap]) * $dbu))}]
-set layers {M2 M4 M6}
-foreach name $layers {
-    set tracks($name) 0
-    foreach y [[$block findTrackGrid [[$db getTech] findLayer $name]] getGridY] {
-        if {$y >= $band_low && $y <= $band_high} {
-            incr tracks($name)
-        }
-    }
-}
-set lines [[$block getGCellGrid] getGridX]
-foreach name $layers {
-    foreach x $lines {
-        set crossing($name,$x) 0
-    }
-}
-foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-        set name [[$guide getLayer] getName]
-        set box [$guide getBox]
-        if {$name ni $layers || [$box yMax] < $band_low || [$box yMin] > $band_high} continue
-        set i [lsearch -integer -sorted -bisect $lines [$box xMin]]
-        while {[incr i] < [llength $lines] && [lindex $lines $i] < [$box xMax]} {
-            incr crossing($name,[lindex $lines $i])
-        }
-    }
-}
-set busiest [lindex $lines 1]
-foreach x $lines {
-    if {$crossing(M4,$x) + $crossing(M6,$x) > $crossing(M4,$busiest) + $crossing(M6,$busiest)} {
-        set busiest $x
-    }
-}
+# filler in every gap of the spine's rows
+filler_placement $::env(ME_FILL_CELLS)
+global_connect
+check_placement
 
-set report [open $::env(BUILD_DIR)/reports/busiest_cut.rpt w]
-puts $report "overflow $overflow wires on $crowded gcell edges"
-puts $report [format "busiest cut of the spine at x = %.1f um" [expr {double($busiest) / $dbu}]]
-puts $report [format "%-6s %8s %8s %8s" layer wires tracks use]
-foreach name $layers {
-    puts $report [format "%-6s %8d %8d %7.1f%%" $name $crossing($name,$busiest) $tracks($name) \
-        [expr {100.0 * $crossing($name,$busiest) / $tracks($name)}]]
-}
-set wires [expr {$crossing(M4,$busiest) + $crossing(M6,$busiest)}]
-set usable [expr {0.75 * ($tracks(M4) + $tracks(M6))}]
-puts $report [format "M4 and M6: %d wires, %.1f%% of the %.0f tracks left after the reserve" \
-    $wires [expr {100.0 * $wires / $usable}] $usable]
-puts $report "\nM4 and M6 wires across the spine, about every 25 um"
-set next [expr {25 * $dbu}]
-foreach x $lines {
-    if {$x < $next} continue
-    set wires [expr {$crossing(M4,$x) + $crossing(M6,$x)}]
-    puts $report [format "x = %5.1f um %6d %6.1f%%" [expr {double($x) / $dbu}] $wires [expr {100.0 * $wires / $usable}]]
-    incr next [expr {25 * $dbu}]
-}
-close $report
-
-# timing on the global routes, whose layers the placement estimate does not know
-estimate_parasitics -global_routing
-set report $::env(BUILD_DIR)/reports/route_timing.rpt
-report_tns > $report
-report_wns >> $report
-report_port_groups $report [expr {[info exists ::env(DIVOT_REVISION)] ? $::env(DIVOT_REVISION) : "A"}]
-
+# the database and DEF are written before extraction, which drops the
+# router's patches
 write_db $::env(BUILD_DIR)/6_route.odb
 write_def $::env(BUILD_DIR)/6_route.def
 write_verilog $::env(BUILD_DIR)/6_route.v
+
+# routed timing on extracted wires: setup at the slow corner, hold at the
+# fast one, and hold at the slow corner beside it
+extract_parasitics -for_timing -ext_model_file $::env(ME_RCX_RULES)
+set report $reports/route_timing.rpt
+set output [open $report w]
+puts $output [format "worst slack max %.2f" [worst_slack -max -corner slow]]
+puts $output [format "worst slack min %.2f" [worst_slack -min -corner fast]]
+puts $output [format "worst slack min at the slow corner %.2f" [worst_slack -min -corner slow]]
+close $output
+report_tns >> $report
+report_port_groups $report A
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -corner slow >> $report
+report_clock_skew -corner fast >> $report
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/route_hold.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -digits 1 > $reports/route_hold_slow.rpt
+report_design_area > $reports/route_area.rpt

@@ -25,6 +25,7 @@ source $::env(ME_RC_TCL)
 set_wire_rc -clock -layer M5
 set_dont_use $::env(ME_DONT_USE)
 source $::env(FLOW_HOOKS)/design.tcl
+source $::env(FLOW_HOOKS)/top_design.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -7,4 +7,4 @@ read_def $::env(BUILD_DIR)/$::env(ME_PICTURE_STAGE).def
 save_image -resolution 0.12 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $::env(BUILD_DIR)/reports/$::env(ME_PICTURE_STAGE).png
+    $::env(ME_PICTURE)
