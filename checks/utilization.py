@@ -8,7 +8,8 @@ parser.add_argument("--top-def", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--tile-master", default="divot_tile")
 parser.add_argument("--tiles", type=int, required=True, help="tile instances in the top")
-parser.add_argument("--utilization", type=float, required=True, help="least tile utilization in percent")
+parser.add_argument("--utilization", type=float, required=True, help="tile utilization target in percent")
+parser.add_argument("--spread", type=float, default=2.0, help="allowed distance from the target, in points")
 parser.add_argument("--channel", type=float, required=True, help="widest channel between tiles in um")
 options = parser.parse_args()
 
@@ -48,8 +49,10 @@ utilization = 100.0 * used_area / core_area
 figure("tile_core_area_um2", f"{core_area:.1f}")
 figure("tile_used_area_um2", f"{used_area:.1f}")
 figure("tile_utilization_pct", f"{utilization:.2f}")
-if utilization < options.utilization:
-    problems.append(f"tile utilization {utilization:.2f}%, target {options.utilization:g}%")
+# the outline is sized for the target, so a tile packed denser than that
+# fails as well as one left emptier
+if abs(utilization - options.utilization) > options.spread:
+    problems.append(f"tile utilization {utilization:.2f}%, target {options.utilization:g}% +-{options.spread:g}")
 
 # top: the gaps between neighbouring tiles of a row
 if options.tile_master not in macros:
