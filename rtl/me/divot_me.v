@@ -289,7 +289,7 @@ module divot_me (
   wire [7:0]   fill_valid;
   wire [47:0]  fill_row;
   wire [23:0]  fill_pair;
-  wire [255:0] fill_data;
+  wire [511:0] fill_data;
   wire [7:0]   fill_credit;
   wire [23:0]  fill_credit_pair;
   wire [7:0]   best_valid;
@@ -328,7 +328,7 @@ module divot_me (
     .fill_valid       (fill_valid[0]),
     .fill_row         (fill_row[5:0]),
     .fill_pair        (fill_pair[2:0]),
-    .fill_data        (fill_data),
+    .fill_data        (fill_data[255:0]),
     .fill_credit      (fill_credit[0]),
     .fill_credit_pair (fill_credit_pair[2:0]),
     .best_valid       (best_valid[0]),
@@ -371,7 +371,7 @@ module divot_me (
     .fill_valid       (fill_valid[1]),
     .fill_row         (fill_row[11:6]),
     .fill_pair        (fill_pair[5:3]),
-    .fill_data        (fill_data),
+    .fill_data        (fill_data[255:0]),
     .fill_credit      (fill_credit[1]),
     .fill_credit_pair (fill_credit_pair[5:3]),
     .best_valid       (best_valid[1]),
@@ -414,7 +414,7 @@ module divot_me (
     .fill_valid       (fill_valid[2]),
     .fill_row         (fill_row[17:12]),
     .fill_pair        (fill_pair[8:6]),
-    .fill_data        (fill_data),
+    .fill_data        (fill_data[511:256]),
     .fill_credit      (fill_credit[2]),
     .fill_credit_pair (fill_credit_pair[8:6]),
     .best_valid       (best_valid[2]),
@@ -457,7 +457,7 @@ module divot_me (
     .fill_valid       (fill_valid[3]),
     .fill_row         (fill_row[23:18]),
     .fill_pair        (fill_pair[11:9]),
-    .fill_data        (fill_data),
+    .fill_data        (fill_data[511:256]),
     .fill_credit      (fill_credit[3]),
     .fill_credit_pair (fill_credit_pair[11:9]),
     .best_valid       (best_valid[3]),
@@ -500,7 +500,7 @@ module divot_me (
     .fill_valid       (fill_valid[4]),
     .fill_row         (fill_row[29:24]),
     .fill_pair        (fill_pair[14:12]),
-    .fill_data        (fill_data),
+    .fill_data        (fill_data[255:0]),
     .fill_credit      (fill_credit[4]),
     .fill_credit_pair (fill_credit_pair[14:12]),
     .best_valid       (best_valid[4]),
@@ -543,7 +543,7 @@ module divot_me (
     .fill_valid       (fill_valid[5]),
     .fill_row         (fill_row[35:30]),
     .fill_pair        (fill_pair[17:15]),
-    .fill_data        (fill_data),
+    .fill_data        (fill_data[255:0]),
     .fill_credit      (fill_credit[5]),
     .fill_credit_pair (fill_credit_pair[17:15]),
     .best_valid       (best_valid[5]),
@@ -586,7 +586,7 @@ module divot_me (
     .fill_valid       (fill_valid[6]),
     .fill_row         (fill_row[41:36]),
     .fill_pair        (fill_pair[20:18]),
-    .fill_data        (fill_data),
+    .fill_data        (fill_data[511:256]),
     .fill_credit      (fill_credit[6]),
     .fill_credit_pair (fill_credit_pair[20:18]),
     .best_valid       (best_valid[6]),
@@ -629,7 +629,7 @@ module divot_me (
     .fill_valid       (fill_valid[7]),
     .fill_row         (fill_row[47:42]),
     .fill_pair        (fill_pair[23:21]),
-    .fill_data        (fill_data),
+    .fill_data        (fill_data[511:256]),
     .fill_credit      (fill_credit[7]),
     .fill_credit_pair (fill_credit_pair[23:21]),
     .best_valid       (best_valid[7]),

@@ -49,7 +49,7 @@ module divot_wincache (
   output wire [7:0]    fill_valid,
   output wire [47:0]   fill_row,
   output wire [23:0]   fill_pair,
-  output wire [255:0]  fill_data,
+  output wire [511:0]  fill_data,
   input  wire [7:0]    fill_credit,
   input  wire [23:0]   fill_credit_pair
 );

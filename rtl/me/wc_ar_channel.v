@@ -120,7 +120,8 @@ module wc_ar_channel (
   end
 
   assign room = free_slots != 3'd0;
-  assign m_axi_arvalid = arvalid_q & ~rst;
+  // the top gates the port with its own reset copy
+  assign m_axi_arvalid = arvalid_q;
   assign m_axi_araddr = {fifo_addr[fifo_read], 8'h00};
   assign m_axi_arlen = 8'd7;
   assign m_axi_arsize = 3'd5;

@@ -22,17 +22,19 @@ module wc_fill (
   output wire [7:0]    fill_valid,
   output wire [47:0]   fill_row,
   output wire [23:0]   fill_pair,
-  output wire [255:0]  fill_data,
+  output wire [511:0]  fill_data,
 
   input  wire          axi_error_clear,
   output wire          axi_error,
   output wire          idle
 );
 
-  // read data slice, two entries, registered ready
-  reg  [258:0] slice [0:1];
-  reg          slice_write;
-  reg          slice_read;
+  // port registers, read data slice of three entries, registered ready
+  reg          port_valid;
+  reg  [258:0] port_beat;
+  reg  [258:0] slice [0:2];
+  reg  [1:0]   slice_write;
+  reg  [1:0]   slice_read;
   reg  [1:0]   slice_count;
   reg          rready_q;
 
@@ -45,7 +47,7 @@ module wc_fill (
   reg  [2:0]   fill_pair_q [0:7];
   reg  [255:0] fill_data_q;
 
-  wire         take = m_axi_rvalid & rready_q;
+  wire         take = port_valid;
   wire [258:0] head = slice[slice_read];
   wire         slice_ready = slice_count != 2'd0;
   wire         send = slice_ready & head_valid & (credits[head_tile] >= 5'd2);
@@ -53,29 +55,46 @@ module wc_fill (
   wire         drop = send | stray;
   wire         last_beat = beat == 3'd7;
   wire [1:0]   slice_next = slice_count + {1'b0, take} - {1'b0, drop};
+  wire [2:0]   slice_claim = {1'b0, slice_next} + {2'd0, rready_q};
 
+  // the raw port inputs go straight into registers at the edge
+  always @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_beat <= 259'd0;
+    end else begin
+      port_valid <= m_axi_rvalid & rready_q;
+      port_beat <= {m_axi_rlast, m_axi_rresp, m_axi_rdata};
+    end
+  end
+
+  // A beat taken at the port reaches the slice one edge later, so rready counts the beat
+  // that may still be taken in this cycle. With three entries the slice holds every beat
+  // that arrives after rready falls, and one beat a cycle still flows.
   always @(posedge clk) begin
     if (rst) begin
       slice[0] <= 259'd0;
       slice[1] <= 259'd0;
-      slice_write <= 1'b0;
-      slice_read <= 1'b0;
+      slice[2] <= 259'd0;
+      slice_write <= 2'd0;
+      slice_read <= 2'd0;
       slice_count <= 2'd0;
       rready_q <= 1'b0;
     end else begin
       if (take) begin
-        slice[slice_write] <= {m_axi_rlast, m_axi_rresp, m_axi_rdata};
-        slice_write <= ~slice_write;
+        slice[slice_write] <= port_beat;
+        slice_write <= (slice_write == 2'd2) ? 2'd0 : slice_write + 2'd1;
       end
       if (drop) begin
-        slice_read <= ~slice_read;
+        slice_read <= (slice_read == 2'd2) ? 2'd0 : slice_read + 2'd1;
       end
       slice_count <= slice_next;
-      rready_q <= slice_next != 2'd2;
+      rready_q <= slice_claim < 3'd3;
     end
   end
 
-  assign m_axi_rready = rready_q & ~rst;
+  // the top gates the port with its own reset copy
+  assign m_axi_rready = rready_q;
 
   // landing credits: two free group entries per beat
   always @(posedge clk) begin : p_credits
@@ -140,16 +159,42 @@ module wc_fill (
     end
   end
 
-  genvar g;
-  generate
-    for (g = 0; g < 8; g = g + 1) begin : g_fill
-      assign fill_row[6*g+5:6*g] = fill_row_q[g];
-      assign fill_pair[3*g+2:3*g] = fill_pair_q[g];
-    end
-  endgenerate
+  // one more register set for each half of the block, tiles 0, 1, 4, 5 west and 2, 3, 6, 7 east
+  reg  [3:0]   west_valid;
+  reg  [23:0]  west_row;
+  reg  [11:0]  west_pair;
+  reg  [255:0] west_data;
+  reg  [3:0]   east_valid;
+  reg  [23:0]  east_row;
+  reg  [11:0]  east_pair;
+  reg  [255:0] east_data;
 
-  assign fill_valid = fill_valid_q & {8{~rst}};
-  assign fill_data = fill_data_q;
-  assign idle = ~slice_ready;
+  always @(posedge clk) begin
+    if (rst) begin
+      west_valid <= 4'd0;
+      west_row <= 24'd0;
+      west_pair <= 12'd0;
+      west_data <= 256'd0;
+      east_valid <= 4'd0;
+      east_row <= 24'd0;
+      east_pair <= 12'd0;
+      east_data <= 256'd0;
+    end else begin
+      west_valid <= {fill_valid_q[5], fill_valid_q[4], fill_valid_q[1], fill_valid_q[0]};
+      west_row <= {fill_row_q[5], fill_row_q[4], fill_row_q[1], fill_row_q[0]};
+      west_pair <= {fill_pair_q[5], fill_pair_q[4], fill_pair_q[1], fill_pair_q[0]};
+      west_data <= fill_data_q;
+      east_valid <= {fill_valid_q[7], fill_valid_q[6], fill_valid_q[3], fill_valid_q[2]};
+      east_row <= {fill_row_q[7], fill_row_q[6], fill_row_q[3], fill_row_q[2]};
+      east_pair <= {fill_pair_q[7], fill_pair_q[6], fill_pair_q[3], fill_pair_q[2]};
+      east_data <= fill_data_q;
+    end
+  end
+
+  assign fill_valid = {east_valid[3:2], west_valid[3:2], east_valid[1:0], west_valid[1:0]} & {8{~rst}};
+  assign fill_row = {east_row[23:12], west_row[23:12], east_row[11:0], west_row[11:0]};
+  assign fill_pair = {east_pair[11:6], west_pair[11:6], east_pair[5:0], west_pair[5:0]};
+  assign fill_data = {east_data, west_data};
+  assign idle = ~slice_ready & ~port_valid;
 
 endmodule

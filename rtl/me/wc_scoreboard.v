@@ -39,12 +39,15 @@ module wc_scoreboard (
   reg  [7:0]  entry_tag  [0:15];
   reg  [11:0] entry_rows [0:15];
   reg         ready_q;
+  reg         port_valid;
+  reg  [3:0]  port_buffer;
+  reg  [7:0]  port_tag;
+  reg  [11:0] port_rows;
   reg         message_valid;
   reg  [3:0]  message_buffer;
   reg  [7:0]  message_tag;
   reg  [11:0] message_rows;
 
-  wire        take = rowdone_valid & ready_q & ~rst;
   wire        rows_write = creg_valid & creg_write & (creg_addr[11:6] == 6'b000011);
   wire        margin_write = creg_valid & creg_write & (creg_addr == 10'h003);
   wire        rows_read = creg_valid & ~creg_write & (creg_addr[11:6] == 6'b000011);
@@ -54,23 +57,32 @@ module wc_scoreboard (
   wire        new_tag = stored_tag != message_tag;
   wire        more_rows = message_rows > stored_rows;
 
-  assign rowdone_ready = ready_q & ~rst;
+  // the top gates the port with its own reset copy
+  assign rowdone_ready = ready_q;
 
-  // messages are registered before they touch the table
+  // port registers at the edge, then the message register ahead of the table
   always @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
+      port_valid <= 1'b0;
+      port_buffer <= 4'd0;
+      port_tag <= 8'd0;
+      port_rows <= 12'd0;
       message_valid <= 1'b0;
       message_buffer <= 4'd0;
       message_tag <= 8'd0;
       message_rows <= 12'd0;
     end else begin
       ready_q <= 1'b1;
-      message_valid <= take;
-      if (take) begin
-        message_buffer <= rowdone_buffer;
-        message_tag <= rowdone_tag;
-        message_rows <= rowdone_rows;
+      port_valid <= rowdone_valid & ready_q;
+      port_buffer <= rowdone_buffer;
+      port_tag <= rowdone_tag;
+      port_rows <= rowdone_rows;
+      message_valid <= port_valid;
+      if (port_valid) begin
+        message_buffer <= port_buffer;
+        message_tag <= port_tag;
+        message_rows <= port_rows;
       end
     end
   end

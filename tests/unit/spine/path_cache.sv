@@ -25,7 +25,7 @@ module divot_wincache (
   output wire [7:0]   fill_valid,
   output wire [47:0]  fill_row,
   output wire [23:0]  fill_pair,
-  output wire [255:0] fill_data,
+  output wire [511:0] fill_data,
   input  wire [7:0]   fill_credit,
   input  wire [23:0]  fill_credit_pair,
   input  wire         pos_valid,
@@ -64,7 +64,7 @@ module divot_wincache (
   assign fill_valid     = 8'd0;
   assign fill_row       = 48'd0;
   assign fill_pair      = 24'd0;
-  assign fill_data      = 256'd0;
+  assign fill_data      = 512'd0;
   assign creg_rdata     = 32'd0;
   assign list_error     = 1'b0;
   assign axi_error      = 1'b0;

@@ -67,7 +67,7 @@ module wc_unit_tb;
   wire [7:0]   fill_valid;
   wire [47:0]  fill_row;
   wire [23:0]  fill_pair;
-  wire [255:0] fill_data;
+  wire [511:0] fill_data;
   reg  [7:0]   fill_credit = 8'd0;
   reg  [23:0]  fill_credit_pair = 24'd0;
 
@@ -260,7 +260,7 @@ module wc_unit_tb;
         end
         for (g = 0; g < 2; g = g + 1) begin
           index = (landing_head[t] + landing_count[t]) % 32;
-          landing_address[t][index] = fill_data[31:0];
+          landing_address[t][index] = fill_data[256 * ((t / 2) % 2) +: 32];
           landing_place[t][index] = {fill_pair[3*t +: 3], fill_row[6*t +: 6]};
           landing_count[t] = landing_count[t] + 1;
         end
