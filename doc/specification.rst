@@ -339,7 +339,8 @@ Row scoreboard
 
 The scoreboard keeps a tag and a completed row count for each of the 16 picture buffers, whether or
 not the buffer is resident, so a row-done message that comes before its picture has a tile is kept.
-A message is registered before it updates the table. A message with the buffer's stored tag keeps
+The row-done inputs enter a register at the south edge, and the message is registered again before it
+updates the table. A message with the buffer's stored tag keeps
 the larger of the two counts. A message with another tag sets the new tag and restarts the count
 from the message, so a reused buffer cannot release a refill from its previous picture. A BUF_ROWS
 write sets a buffer's tag and count directly, which restores the scoreboard after a core reset, and
@@ -395,15 +396,20 @@ beat a cycle needs.
      - 24 bursts
    * - address queue ahead of ``m_axi_arvalid``
      - 4 requests
-   * - read-data slice behind ``m_axi_rready``
-     - 2 beats
+   * - read-data slice behind ``m_axi_rready``, after the edge register
+     - 3 beats
    * - passes in flight
      - 8
 
 The tag queue covers a memory latency of about 180 cycles at one beat a cycle. The tag queue gives
-each returning beat its tile, slot pair and window row, in issue order. The refill data go to all
-tiles as one 256-bit broadcast (``fill_data``), with ``fill_valid``, ``fill_row`` and ``fill_pair``
-for each tile.
+each returning beat its tile, slot pair and window row, in issue order. The R channel's inputs enter
+registers at the edge, so ``m_axi_rready`` counts the one beat that can still arrive after it falls,
+and the slice of three beats keeps one beat a cycle flowing. The refill beat is registered once at
+the memory port and once more for each half of the block (tiles 0, 1, 4, 5 and tiles 2, 3, 6, 7), so
+no segment crosses more than about half the block's width. Each half's register drives its four
+tiles' ``fill_data``, with ``fill_valid``, ``fill_row`` and ``fill_pair`` for each tile. The two extra
+stages lengthen the refill loop by about two cycles. Credits are taken when a beat is sent, so the
+stages delay only the credits' return and cannot overrun a landing buffer.
 
 Window state and acceptance
 ---------------------------
