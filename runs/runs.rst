@@ -9,10 +9,16 @@ Run                            Level       Stage reached   WNS       TNS        
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 tile_first_synthesis           divot_tile  synthesis       -11       --          --        --           --           10,942
 tile_route_1                   divot_tile  GDS, sign-off   +7.4      0           +6.9      0            0            12,855 (68%)
+tile_signoff_2                 divot_tile  GDS, sign-off   +66.5     0           +11.8     0            0            12,905 (68%)
 top_placement_trials, 4        divot_me    global route    -487.8    -528,600    ideal     4            --           --
 top_placement_trials, 10       divot_me    global route    -459 (1)  --          ideal     4            --           --
 top_placement_trials, 12       divot_me    clock tree      -661.8    -1,732,237  -1.9      24           --           --
+top_route_1                    divot_me    GDS             -263.9    -690,701    +0.8      8            0            162,441
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
+
+Slack of tile_signoff_2 is the sign-off command's; the other rows give the
+flow's own extracted or estimated timing. tile_route_1's sign-off run read
++65.6 ps setup and +12.3 ps hold.
 
 (1) Trial 10 changed only the through-bus; its middle segment went from -459 to
 +92 ps at global route, and the rest of the design was as in trial 4.
