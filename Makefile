@@ -52,3 +52,26 @@ signoff-me: me
 .PHONY: landing
 landing:
 	flow/landing.sh
+
+# the top's floorplan check on its placed DEF
+me_check_settings = LEF_FILES='$(ME_LEF_FILES) $(ME_TILE_LEF)' CHECK_TILE_MASTER=divot_tile \
+  CHECK_CHANNEL_MAX=12 CHECK_SPINE=$(ME_SPINE) CHECK_EAST_BAND=30 CHECK_EAST_BAND_PINS='m_axi_*' \
+  CHECK_TOP_LAYER=M7 CHECK_SIGNAL_LAYERS=$(ME_SIGNAL_LAYERS) CHECK_CLOCK_LAYERS=$(ME_CLOCK_LAYERS) \
+  CHECK_PIN_SIDES='cb_* west recon_in_* west recon_out_* east res_* east m_axi_* north \
+  ahb_* south rowdone_* south scan_* south clk south hclk south rst_n south hresetn south'
+
+.PHONY: me-check me-check-selftest
+me-check: $(ME_BUILD)/4_place.odb flow/check_top_floorplan.tcl
+	mkdir -p $(ME_BUILD)/reports
+	CHECK_DEF=$(ME_BUILD)/4_place.def $(me_check_settings) openroad -no_splash -exit \
+	  flow/check_top_floorplan.tcl > $(ME_BUILD)/reports/check_floorplan.log 2>&1 \
+	  || { grep -E "^FAIL" $(ME_BUILD)/reports/check_floorplan.log; tail -n 5 $(ME_BUILD)/reports/check_floorplan.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(ME_BUILD)/reports/check_floorplan.log | sort | uniq -c | sort -rn | head -20
+
+# the check must fail on a placement whose first tile was turned
+me-check-selftest: $(ME_BUILD)/4_place.odb flow/check_top_floorplan.tcl
+	awk '/ divot_tile / && !done { sub(/\) N ;/, ") S ;"); sub(/\) FS ;/, ") S ;"); done = 1 } { print }' \
+	  $(ME_BUILD)/4_place.def > $(ME_BUILD)/reports/turned_tile.def
+	! CHECK_DEF=$(ME_BUILD)/reports/turned_tile.def $(me_check_settings) openroad -no_splash -exit \
+	  flow/check_top_floorplan.tcl > $(ME_BUILD)/reports/check_turned_tile.log 2>&1
+	grep "FAIL orientation" $(ME_BUILD)/reports/check_turned_tile.log
