@@ -122,6 +122,7 @@ package divot_bench_pkg;
   int     res_ready_low_percent = 0;
   int     res_ready_hold_low = 0;
   int     row_gap_percent = 0;
+  int     row_gap_max = 3;
   int     rowdone_gap_percent = 0;
   int     recon_mode = 1;
   int     other_wait_max = 2;

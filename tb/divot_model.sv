@@ -66,11 +66,19 @@ package divot_model;
 
   // Tags 0xF0 and above are flat pictures whose value depends on the tag alone,
   // and 0xE0 to 0xEF are vertical stripes two pixels apart, so that candidates
-  // and pictures tie and the tie rules decide.
+  // and pictures tie and the tie rules decide. Tags 0xD0 to 0xD2 are black,
+  // white, and bars of 16 black and 16 white columns, which drive a cost past
+  // 32,767.
   function automatic int reference_pixel(int unsigned seed, int unsigned buffer, int unsigned tag,
                                          int x, int y);
     /* verilator no_inline_task */
     int unsigned key;
+    if (tag == 'hD0)
+      return 0;
+    if (tag == 'hD1)
+      return 255;
+    if (tag == 'hD2)
+      return ((x >> 4) & 1) ? 255 : 0;
     if (tag >= 'hF0)
       return int'(hash32(seed + tag * 32'hc2b2ae35) & 8'hff);
     key = hash32(seed * 32'h9e3779b9 + buffer * 32'h85ebca6b + tag * 32'hc2b2ae35);

@@ -334,6 +334,18 @@ module divot_tb;
     return list_sets.size() - 1;
   endfunction
 
+  // eight flat or barred pictures, each in both lists, so every tile runs both lanes
+  function automatic list_set_t extreme_lists(int tag);
+    list_set_t lists;
+    int buffers[8] = '{0, 1, 9, 10, 11, 12, 13, 14};
+    lists = empty_lists();
+    for (int p = 0; p < 8; p++)
+      add_entry(lists, 0, buffers[p], tag, p % 4, 1);
+    for (int p = 7; p >= 0; p--)
+      add_entry(lists, 1, buffers[p], tag, p % 4, 1);
+    return lists;
+  endfunction
+
   function automatic int unsigned entry_word(entry_t entry);
     return (entry.complete << 24) | ((entry.layer & 7) << 16) | ((entry.tag & 'hff) << 8) | (entry.buffer & 'hf);
   endfunction
@@ -531,7 +543,7 @@ module divot_tb;
           pending.block.row[i][32*word +: 32] = next_random(random_state);
     end
     for (int i = 0; i < 16; i++)
-      pending.gap[i] = chance(random_state, row_gap_percent) ? random_range(random_state, 1, 3) : 0;
+      pending.gap[i] = chance(random_state, row_gap_percent) ? random_range(random_state, 1, row_gap_max) : 0;
     pending.set_index = set_index;
     pending.cfg = current_cfg;
     pending.number = blocks_pushed++;
@@ -676,11 +688,12 @@ module divot_tb;
     $display("workload: %0d passes, memory latency %0d cycles from the address handshake to the first beat",
              last_pass - first_pass + 1, memory_latency);
     if (per_pass > 16.0)
-      $display("workload: mean cycles a pass %0.2f is above the limit of 16.0", per_pass);
+      fail($sformatf("workload: mean cycles a pass %0.2f is above the limit of 16.0", per_pass));
     if (max_result_latency > 18)
-      $display("workload: result latency %0d is above the limit of 18", max_result_latency);
+      fail($sformatf("workload: result latency %0d is above the limit of 18", max_result_latency));
     checked.push_back("workload: 288x32 picture, 24 passes a position on average (22 to 26), 8 references");
     checked.push_back("workload: one row turn on a width that is not a multiple of 256 pixels");
+    checked.push_back("workload: fails above 16.0 cycles a pass or a result latency of 18 edges");
   endtask
 
   // picture edges, far centers, ties and a picture in both lists
@@ -735,6 +748,32 @@ module divot_tb;
     push_picture(narrow_set, 3, 3, 2);
     wait_drained();
     checked.push_back("edges: 32x20 picture held by one tile for both lists");
+
+    // black, white and barred references against current rows of 255 and 0
+    configure(64, 32, 5, 8);
+    for (int step = 0; step < 4; step++) begin
+      int tags[4] = '{'hD0, 'hD1, 'hD2, 'hD2};
+      int fills[4] = '{255, 0, -1, 255};
+      int extreme_set;
+      extreme_set = add_set(extreme_lists(tags[step]));
+      store_set_pictures(extreme_set);
+      write_lists(extreme_set);
+      commit(extreme_set);
+      for (int block_y = 0; block_y < 2; block_y++)
+        for (int block_x = 0; block_x < 4; block_x++)
+          for (int pass = 0; pass < 2; pass++) begin
+            pending_block_t extreme;
+            extreme = make_block(block_x, block_y, block_x == 0 && block_y == 0 && pass == 0,
+                                 extreme_set, pass ? 2 : 0);
+            if (fills[step] >= 0)
+              for (int i = 0; i < 16; i++)
+                extreme.block.row[i] = {16{fills[step][7:0]}};
+            push_block(extreme);
+          end
+      wait_drained();
+    end
+    checked.push_back("edges: costs from 32,768 to 65,280 in every tile and lane (rows of 255 on black, 0 on white)");
+    checked.push_back("edges: barred references whose candidates span costs of 0 to 65,280");
   endtask
 
   // list switches, COMMIT, slot map, over-eight lists
@@ -810,6 +849,50 @@ module divot_tb;
     checked.push_back("lists: picture start held until COMMIT; nine pictures set list_error and are held off");
     checked.push_back("lists: SLOT_MAP and SLOT_VALID after every switch (residents kept, replacement order)");
     checked.push_back("lists: empty lists give res_l0_valid and res_l1_valid low with zero fields");
+
+    // equal layers: the resident of the earlier switch goes first, not the lowest tile
+    for (int step = 0; step < 3; step++) begin
+      list_set_t lists;
+      int age_set;
+      lists = empty_lists();
+      for (int p = 0; p < ((step == 0) ? 8 : 4); p++)
+        add_entry(lists, p % 2, p, 'hB0 + p, 1, 1);
+      if (step > 0)
+        add_entry(lists, 0, 8 + step, 'hB8 + step, 1, 1);
+      age_set = add_set(lists);
+      store_set_pictures(age_set);
+      write_lists(age_set);
+      commit(age_set);
+      push_picture(age_set, 1, 1, 0);
+      wait_drained();
+      check_slot_map($sformatf("age step %0d", step));
+    end
+    checked.push_back("lists: among unnamed residents of one layer the one assigned earliest is replaced");
+
+    // an unnamed resident leaves its tile when its buffer gets another tag
+    reg_write(BUF_ROWS + 4 * 4, ('hC4 << 16) | 16);
+    reg_write(BUF_ROWS + 4 * 5, ('hC5 << 16) | 16);
+    check_slot_map("after BUF_ROWS named an unnamed resident's buffer with another tag");
+    while (row_messages.size() > 0)
+      @(posedge clk);
+    start_reconstruction(6, 'hC6, 1, 16, 1);
+    start_reconstruction(7, 'hC7, 1, 16, 1);
+    while (board_tag[6] != 'hC6 || board_tag[7] != 'hC7)
+      @(posedge clk);
+    repeat (10)
+      @(posedge clk);
+    check_slot_map("after a row-done message named an unnamed resident's buffer with another tag");
+    checked.push_back("lists: a BUF_ROWS write or a row-done message with another tag empties an unnamed resident's tile");
+
+    // a listed picture keeps its tile when its buffer is named with another tag
+    reg_write(BUF_ROWS + 4 * 0, ('hC8 << 16) | 16);
+    check_slot_map("after BUF_ROWS named a listed picture's buffer with another tag");
+    reg_write(BUF_ROWS + 4 * 0, ('hB0 << 16) | 16);
+    commit(active_set);
+    push_picture(active_set, 1, 1, 0);
+    wait_drained();
+    check_slot_map("after the listed picture's tag was written back");
+    checked.push_back("lists: a listed picture stays in its tile while its buffer shows another tag");
   endtask
 
   // row-done messages, buffer reuse, margin
@@ -892,6 +975,42 @@ module divot_tb;
     checked.push_back("backpressure: res_ready, m_axi_arready, m_axi_rvalid, rowdone_valid and row gaps");
     checked.push_back("backpressure: 1 to 5 passes a position over 3 block rows of a 224-pixel picture");
     checked.push_back("backpressure: slot base changes from row to row (width of 7 pairs)");
+
+    // slow current rows with a fast memory, so passes stay in flight while
+    // the next position's pairs are claimed
+    res_ready_low_percent = 0;
+    res_ready_hold_low = 0;
+    rvalid_gap_percent = 0;
+    arready_low_percent = 0;
+    rowdone_gap_percent = 0;
+    row_gap_percent = 100;
+    row_gap_max = 24;
+    memory_latency = 2;
+    configure(256, 32, 5, 8);
+    commit(set_index);
+    push_picture(set_index, 1, 2, 0);
+    wait_drained();
+    checked.push_back("backpressure: rows 1 to 24 cycles apart, memory latency 2, every result checked");
+
+    // one tile takes every beat, back to back, while the passes keep its banks
+    // busy; each step's new picture lands in another tile, so all eight are loaded
+    row_gap_percent = 0;
+    row_gap_max = 3;
+    memory_latency = 4;
+    configure(128, 64, 5, 8);
+    for (int step = 0; step < 8; step++) begin
+      list_set_t lists;
+      int single_set;
+      lists = empty_lists();
+      add_entry(lists, step % 2, step, 'hC0 + step, 0, 1);
+      single_set = add_set(lists);
+      store_set_pictures(single_set);
+      write_lists(single_set);
+      commit(single_set);
+      push_picture(single_set, 3, 6, 0);
+      wait_drained();
+    end
+    checked.push_back("backpressure: each tile alone refilled at the full port rate, landing credits limit rready");
   endtask
 
   // through-bus
@@ -1120,6 +1239,8 @@ module divot_tb;
 
   task automatic test_resets();
     int set_index;
+    int third_set;
+    list_set_t lists;
     int results_before;
     int unsigned value;
     ahb_response_t response;
@@ -1176,6 +1297,35 @@ module divot_tb;
     reset_in_traffic(set_index, 1, 1);
     wait_drained();
     checked.push_back("resets: both resets together in mid-traffic, restore and resume");
+
+    // core reset right after a list switch, then three new pictures with the
+    // third alone in L1, so that tile 2 gives every L1 result
+    commit(set_index);
+    push_picture(set_index, 1, 1, 0);
+    wait_accepted(blocks_accepted + 1);
+    rst_n = 0;
+    abort_blocks = 1;
+    block_queue.delete();
+    repeat (core_reset_minimum())
+      @(negedge clk);
+    rst_n = 1;
+    abort_blocks = 0;
+    read_after_reset(LAMBDA, 0, 0, "LAMBDA after a core reset that followed a switch");
+    wait_core_reset_done();
+    lists = empty_lists();
+    add_entry(lists, 0, 1, 'h41, 0, 1);
+    add_entry(lists, 0, 3, 'h43, 1, 1);
+    add_entry(lists, 1, 4, 'h44, 0, 1);
+    third_set = add_set(lists);
+    store_set_pictures(third_set);
+    write_bases();
+    configure(128, 48, 6, 8);
+    write_lists(third_set);
+    commit(third_set);
+    push_picture(third_set, 1, 2, 2);
+    wait_drained();
+    check_slot_map("after a core reset that followed a switch");
+    checked.push_back("resets: core reset right after a switch, new lists, L1 from tile 2 alone with far centers");
   endtask
 
   // minimum reset lengths at every cycle of an AHB-to-core transfer
@@ -1232,6 +1382,10 @@ module divot_tb;
 
         write = offset % 2;
         value = next_random(random_state) & 'h0107FF0F;
+        if (core && !write) begin
+          target_now = (next_random(random_state) & 'h0107FF0F) | 1;
+          reg_write(TARGET, target_now);
+        end
         ahb_idle_percent = 0;
         @(posedge hclk);
         number = ahb_post(write, TARGET, value, 2, 0);
@@ -1258,6 +1412,9 @@ module divot_tb;
         first = ahb_post(0, TARGET, 0, 2, 0);
         ahb_wait(number, response);
         ahb_wait(first, first_response);
+        if (core && !write && response.outcome == AHB_OKAY && response.data !== target_now)
+          fail($sformatf("offset %0d kind %0d: read cut by the core reset ended OKAY with %h, not the %h from before",
+                         offset, kind, response.data, target_now));
         if (!core) begin
           if (first_response.outcome != AHB_OKAY)
             fail($sformatf("offset %0d: read after the fabric reset ended %s", offset,
@@ -1270,10 +1427,9 @@ module divot_tb;
             target_now = first_response.data;
           end
         end else begin
-          if (first_response.outcome == AHB_OKAY && first_response.data !== 0
-              && !(write && first_response.data === value))
+          if (first_response.outcome == AHB_OKAY && first_response.data !== 0)
             fail($sformatf("offset %0d: entry reads %h after the core reset", offset, first_response.data));
-          read_after_reset(TARGET, 0, write ? value : 0, $sformatf("offset %0d kind %0d", offset, kind));
+          read_after_reset(TARGET, 0, 0, $sformatf("offset %0d kind %0d", offset, kind));
           wait_core_reset_done();
           expect_register(PIC_SIZE, 0, "PIC_SIZE after a core reset");
           expect_register(LAMBDA, 0, "LAMBDA after a core reset");
@@ -1298,6 +1454,7 @@ module divot_tb;
     wait_drained();
     checked.push_back("reset_min: rst_n alone, hresetn alone and both at minimum length at every offset of a transfer");
     checked.push_back("reset_min: each from traffic in flight, then a read in the first cycle after, then traffic");
+    checked.push_back("reset_min: a read cut by the core reset ends ERROR or with the value from before, a cut write is cleared");
   endtask
 
   // run selection
