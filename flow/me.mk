@@ -29,7 +29,12 @@ export ME_FAST_LIB_FILES := $(call me_cell_libs,FF,$(ME_LAYOUT_VT))
 # cells kept out of the netlist: flops without a scan twin, negative-edge and
 # set/reset flops, latches, scan flops and the small drives
 export SYNTH_DONT_USE ?= DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
-export ME_DONT_USE ?= DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+# Layout keeps SLVT buffers and inverters for the clock tree alone. The
+# repairs' buffers had made 17,000 of the top's 31,700 SLVT cells, so setup
+# repair now buffers in LVT and RVT and keeps SLVT for sizing the logic on
+# late paths.
+ME_SLVT_BUFFERS ?= BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+export ME_DONT_USE ?= DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* $(ME_SLVT_BUFFERS)
 
 export ME_SITE := asap7sc7p5t
 export ME_TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(ME_LAYOUT_VT))
@@ -72,6 +77,11 @@ export ME_MEMORY_PIN_SPAN ?= 80
 # spine
 export ME_HUB_CELLS ?= u_broadcast.*
 export ME_HUB_WIDTH ?= 30
+# the refill registers of each half of the block in a column this wide (um)
+# in the middle of that half of the spine
+export ME_REFILL_WEST_CELLS ?= u_wincache.u_fill.west_*
+export ME_REFILL_EAST_CELLS ?= u_wincache.u_fill.east_*
+export ME_REFILL_WIDTH ?= 20
 export ME_PLACE_DENSITY ?= 0.6
 
 # through-bus: each stage in a column this wide, the first ending at the

@@ -34,8 +34,9 @@ export FAST_LIB_FILES := $(call cell_libs,FF,$(LAYOUT_VT)) $(SRAM_LIB)
 export SYNTH_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 export LAYOUT_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 # the delay cells are freed again for hold repair, since the SRAM inputs and
-# the scan chains otherwise take strings of plain buffers
-export LAYOUT_HOLD_CELLS := HB*xp67_ASAP7_75t_*
+# the scan chains otherwise take strings of plain buffers; the SLVT ones stay
+# out, since a slow cell of a fast flavour only adds leakage
+export LAYOUT_HOLD_CELLS := HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R
 
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(LAYOUT_VT))
@@ -46,10 +47,14 @@ TILE_BUILD ?= build/tile
 TILE_RTL ?= $(sort $(wildcard rtl/tile/*.v)) rtl/lib/divot_sram_256x128.v rtl/lib/divot_clock_gate.v
 TILE_SDC ?= constraints/divot_tile_func.sdc
 
-# floorplan settings
+# floorplan settings; the utilization is that of the routed tile, and the
+# outline counts the synthesized standard cells grown by the share (percent)
+# that placement, the clock tree and the repairs add. At 20% the tile missed
+# setup by 28 ps at global route, beyond what detailed routing is given.
 export TILE_SDC
 export TILE_NETLIST := $(TILE_BUILD)/synth/divot_tile.v
 export TILE_UTILIZATION ?= 62
+export TILE_LAYOUT_GROWTH ?= 22
 export TILE_SRAM_HALO ?= 2.0
 export TILE_SIGNAL_LAYERS ?= M2-M6
 export TILE_CLOCK_LAYERS ?= M4-M6
@@ -68,6 +73,11 @@ export TILE_CLOCK_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
 export TILE_HOLD_MARGIN ?= 5
 export TILE_SRAM_CLOCK_EARLY_STAGES ?= 2
 export TILE_SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+
+# The repairs on the global routes take no SLVT cell. They size every cell of
+# the tile together, for slack and area alone, and in the first larger outline
+# turned about 5,000 LVT cells into SLVT (21% to 35% of the cells).
+export TILE_GROUTE_DONT_USE ?= *_ASAP7_75t_SL
 
 # routing settings; detailed routing refuses a global route whose setup slack
 # is further below zero than this, in ps
@@ -114,7 +124,7 @@ $(TILE_BUILD)/3_gplace.odb: $(TILE_BUILD)/2_scan.odb flow/tile/3_gplace.tcl flow
 $(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/3_gplace.odb flow/tile/4_place.tcl
 	$(call pnr_stage,tile,4_place,$(TILE_BUILD))
 
-$(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/4_place.odb flow/tile/5_cts.tcl $(FLOW_HOOKS)/clock_tree.tcl
+$(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/4_place.odb flow/tile/5_cts.tcl flow/tile/scan_chains.tcl $(FLOW_HOOKS)/clock_tree.tcl
 	$(call pnr_stage,tile,5_cts,$(TILE_BUILD))
 
 $(TILE_BUILD)/6_1_groute.odb: $(TILE_BUILD)/5_cts.odb flow/tile/6_1_groute.tcl

@@ -14,6 +14,9 @@ top_placement_trials, 4        divot_me    global route    -487.8    -528,600   
 top_placement_trials, 10       divot_me    global route    -459 (1)  --          ideal     4            --           --
 top_placement_trials, 12       divot_me    clock tree      -661.8    -1,732,237  -1.9      24           --           --
 top_route_1                    divot_me    GDS             -263.9    -690,701    +0.8      8            0            162,441
+top_route_2                    divot_me    GDS             -242.0    -123,497    +4.5      19           0            --
+utilization_slvt_3             divot_tile  GDS, views      +8.0      0           +5.8      0            0            12,691 (60%)
+utilization_slvt_3             divot_me    detailed route  -390.7    -936,861    +2.3      11           0            180,291
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
 Slack of tile_signoff_2 is the sign-off command's; the other rows give the

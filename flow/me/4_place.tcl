@@ -83,6 +83,16 @@ fence hub $::env(ME_HUB_CELLS) [list \
     [list [expr {$die_middle - $hub_half}] $band_low [expr {$die_middle + $hub_half}] [expr {$band_middle - $clock_half}]] \
     [list [expr {$die_middle - $hub_half}] [expr {$band_middle + $clock_half}] [expr {$die_middle + $hub_half}] $band_high]]
 
+# The refill registers of each half stand in the middle of that half, between
+# the two tile columns that they feed, and the strip along the middle line
+# stays free for the trunk's pair buffers.
+set refill_half [expr {$::env(ME_REFILL_WIDTH) / 2.0}]
+foreach side {west east} middle [list [expr {$die_width / 4}] [expr {3 * $die_width / 4}]] {
+    fence refill_$side $::env(ME_REFILL_[string toupper $side]_CELLS) [list \
+        [list [expr {$middle - $refill_half}] $band_low [expr {$middle + $refill_half}] [expr {$band_middle - $clock_half}]] \
+        [list [expr {$middle - $refill_half}] [expr {$band_middle + $clock_half}] [expr {$middle + $refill_half}] $band_high]]
+}
+
 global_placement -timing_driven -density $::env(ME_PLACE_DENSITY)
 
 # through-bus middle segment

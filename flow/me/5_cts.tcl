@@ -5,6 +5,11 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 set_routing_layers -signal $::env(ME_SIGNAL_LAYERS) -clock $::env(ME_CLOCK_LAYERS)
+
+# the tree's SLVT buffers are free for this stage until the repairs
+set clock_cells [lsort -unique [concat $::env(ME_CLOCK_ROOT_BUFFER) $::env(ME_CLOCK_TRUNK_BUFFER) \
+    $::env(ME_CLOCK_DELAY_BUFFER) $::env(ME_CLOCK_BUFFERS)]]
+unset_dont_use $clock_cells
 set spine_middle [expr {([floorplan_value spine_low] + [floorplan_value spine_high]) / 2}]
 
 # the tiles' clock pins and the core clock's net, by query
@@ -298,6 +303,7 @@ foreach sdc $::env(ME_SDC) {
 }
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOOKS)/design.tcl
+set_dont_use $::env(ME_DONT_USE)
 estimate_placed
 
 set output [open $reports/cts_timing.rpt w]

@@ -43,20 +43,23 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
-# the core keeps the planned 148 x 106 um shape and is scaled to the target
-# utilization; taps are overcounted at one per tap distance in every row plus
-# two end caps, which is under 0.5% of the core
+# The core keeps the planned 148 x 106 um shape and is scaled to the target
+# utilization of the routed tile, from the synthesized cells grown by what
+# placement, the clock tree and the repairs add. Taps are overcounted at one
+# per tap distance in every row plus two end caps, which is under 0.5% of the
+# core.
 set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
+set routed_cell_area [expr {$cell_area * (1.0 + $::env(TILE_LAYOUT_GROWTH) / 100.0)}]
 set aspect [expr {106.0 / 148.0}]
 set tap_master [$db findMaster $::env(TAP_CELL)]
 set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
 set tap_distance 25.0
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
+set core_area [expr {($routed_cell_area + $sram_area) / $utilization}]
 for {set pass 0} {$pass < 4} {incr pass} {
     set width [expr {sqrt($core_area / $aspect)}]
     set height [expr {$width * $aspect}]
     set taps [expr {($height / $row_height) * (ceil($width / $tap_distance) + 2)}]
-    set core_area [expr {($cell_area + $sram_area + $taps * $tap_area) / $utilization}]
+    set core_area [expr {($routed_cell_area + $sram_area + $taps * $tap_area) / $utilization}]
 }
 
 # the SRAM columns need a band below them for the interface registers and a
@@ -75,8 +78,8 @@ source $::env(TRACKS_TCL)
 set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 set die_width [expr {$width + 2 * $margin}]
-puts [format "outline %.3f x %.3f um, core %d sites x %d rows, cells %.1f um2, SRAMs %.1f um2" \
-    $die_width $height $sites $rows $cell_area $sram_area]
+puts [format "outline %.3f x %.3f um, core %d sites x %d rows, cells %.1f um2 (%.1f um2 routed), SRAMs %.1f um2" \
+    $die_width $height $sites $rows $cell_area $routed_cell_area $sram_area]
 
 # SRAMs
 # the banks hang from the north edge, one at each side and a back-to-back pair

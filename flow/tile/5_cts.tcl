@@ -140,6 +140,11 @@ report_clock_skew -corner fast >> $reports/cts_clock.rpt
 report_clock_latency -corner fast >> $reports/cts_clock.rpt
 report_cts -out_file $reports/cts_tree.rpt
 
+# scan chains again, now by clock leaf
+set scan_by_leaf 1
+source [file join [file dirname [info script]] scan_chains.tcl]
+detailed_placement
+
 # port budgets count from the mean arrival at the registers once the tree stands
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)

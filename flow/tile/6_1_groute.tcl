@@ -13,6 +13,7 @@ report_worst_slack -max >> $reports/groute_timing_before.rpt
 report_worst_slack -min >> $reports/groute_timing_before.rpt
 
 # repairs on the global routes, which are updated where cells changed
+set_dont_use $::env(TILE_GROUTE_DONT_USE)
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $::env(TILE_HOLD_MARGIN)

@@ -43,9 +43,57 @@ proc drop_unread {net} {
     }
 }
 
-# the flops are cut into vertical strips of equal count, west to east, and
+# removes buffers and inverters whose output nothing reads any more, and the
+# same before them; flip-flops and logic stay
+proc drop_unread_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set drivers {}
+        set inputs {}
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} return
+            lappend drivers [$pin getInst]
+        }
+        if {[llength $drivers] != 1} return
+        set inst [lindex $drivers 0]
+        if {[[$inst getMaster] isSequential]} return
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs] != 1} return
+        set input [[lindex $inputs 0] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# chains that stand already are taken apart first; buffers that only served
+# them go, the flops' own output nets stay
+set links {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne "NULL"} {
+        lappend links [[$pin getNet] getName]
+        $pin disconnect
+    }
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {[$port getNet] ne "NULL"} {
+        lappend links [[$port getNet] getName]
+        $port disconnect
+    }
+}
+
+# The flops are cut into vertical strips of equal count, west to east, and
 # each chain runs north through the west half of its strip and back south
-# through the east half, so that it starts and ends near the south edge pins
+# through the east half, so that it starts and ends near the south edge pins.
+# Once the clock tree stands, the flops of each clock leaf follow each other,
+# in the order in which the path first meets the leaf, since a link between
+# two leaves meets shift-mode hold only with delay cells.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -62,6 +110,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
     set order [lmap entry [concat $north $south] {lindex $entry 2}]
+    if {[info exists scan_by_leaf] && $scan_by_leaf} {
+        set leaves [dict create]
+        foreach inst $order {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set order [concat {*}[dict values $leaves]]
+        puts "scan chain $chain: [dict size $leaves] clock leaves"
+    }
 
     # a chain must not end on the first stage of a synchronizer
     set last [llength $order]
@@ -82,11 +138,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     set port [$block findBTerm "scan_out\[$chain\]"]
-    set old [$port getNet]
-    $port disconnect
     $port connect $net
-    if {$old ne "NULL"} {
-        drop_unread $old
-    }
     puts "scan chain $chain: [llength $order] flops"
+}
+
+# the tie cells of the RTL's scan outputs, and the buffers of the old links
+foreach name [lsort -unique $links] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    if {$driver eq ""} continue
+    set inputs [lmap pin [$driver getITerms] {if {![$pin isInputSignal]} continue; set pin}]
+    if {![[$driver getMaster] isSequential] && [llength $inputs] == 0} {
+        drop_unread $net
+    } else {
+        drop_unread_buffers $net
+    }
 }
