@@ -727,7 +727,8 @@ Floorplan
 =========
 
 The outline is set from the synthesized area. The figures of the top below are from its placed
-trials (``runs/top_placement_trials.rst``). The top has not yet been routed.
+trials (``runs/top_placement_trials.rst``) and from the routed layouts
+(``runs/top_route_2.rst``, ``runs/utilization_slvt_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -736,13 +737,13 @@ trials (``runs/top_placement_trials.rst``). The top has not yet been routed.
    * - Item
      - Value
    * - Tile
-     - 164.0 x 116.6 um (3,037 sites by 432 rows), sized for 62% utilization, routed at 68%
+     - 172.8 x 123.1 um (3,180 sites by 456 rows), routed at 60.0% utilization
    * - Channels between tiles in a row
-     - 10.26 um in the first placed trial, plain, blocked for cells
+     - 10.37 um, plain, blocked for cells
    * - Spine
      - full width, 99.9 um tall (370 rows), the only rows of the top
    * - Block
-     - 686.1 x 333.2 um (2.06 : 1) in the first placed trial
+     - 722.3 x 346.1 um (2.09 : 1)
    * - North row (``u_tile0`` to ``u_tile3``, west to east)
      - R0, pins on the south edge
    * - South row (``u_tile4`` to ``u_tile7``, west to east)
@@ -753,8 +754,9 @@ Tile outline
 
 Utilization counts the standard cells with taps and the SRAMs over the core of the routed tile. An
 SRAM is 16.72 x 84.0 um, and four take 5,618 um2. The core is sized from the synthesized cell area,
-with every flip-flop counted at its scan size, plus the SRAMs and the taps, divided by 0.62, at the
-planned 148 : 106 shape. It is then made at least 16 um taller than an SRAM, for the interface
+with every flip-flop counted at its scan size and grown by 22% for what placement, the clock tree and
+the repairs add, plus the SRAMs and the taps, divided by 0.62, at the planned 148 : 106 shape. The
+first outline, sized without the growth, routed at 68%. It is then made at least 16 um taller than an SRAM, for the interface
 registers and a tapped row area, and rounded to whole sites (0.054 um) and an even number of rows
 (0.27 um), so that the MX copies keep their rails. The rails stop 10 sites short of each side edge.
 
@@ -767,9 +769,11 @@ spine's buses (``cur_``, ``fill_``, ``best_``, ``cfg_``, ``scan_``), with ``clk`
 the middle. Both rows then line up with the spine. The tile routes signals on M2 to M6 and its clock
 on M4 to M6. Gaps in the rows are filled with fill cells only, and no decap cells are placed.
 
-Hold repair of the routed tile added about 7,100 buffers, about 2,400 of them on scan links and most
-of the rest on the landing buffer's paths into the SRAM pins. They took the routed utilization to
-68%, so the 62% target is not met yet.
+The scan chains are stitched a second time after the clock tree, so that the flops of one clock leaf
+follow each other within the same eight strips. Only the steps between leaves then need hold cells:
+the routed tile holds about 5,900 hold cells, 1,227 of them on scan links, against 9,400 and 4,400
+with chains ordered by place alone. Hold repair uses no SLVT cells, and repair on the global routes
+adds none. The routed tile reads 60.0% (``runs/utilization_slvt_3.rst``).
 
 Spine height
 ------------
@@ -813,9 +817,10 @@ Block outline
 The tile columns step by a whole multiple of 0.432 um, which is both a site and an M5 pitch, so that
 every tile's M5 pins land on the top's M5 tracks. The step is the smallest such multiple that is at
 least the tile width plus 10 um. The block is three steps and one tile wide and two tiles and the
-spine tall. The first placed trial was built on an earlier tile abstract 163.8 um wide, which gave
-174.096 um steps, 10.26 um channels and a block of 686.1 x 333.2 um. The present tile gives the same
-step, 10.10 um channels and 686.3 x 333.2 um.
+spine tall. The first trials were built on a tile 163.8 um wide, which gave 174.096 um steps, 10.26 um channels
+and a block of 686.1 x 333.2 um. The present tile, 172.8 um wide, gives 10.37 um channels and a block
+of 722.3 x 346.1 um. At the top, repair and hold buffers are LVT or RVT, and SLVT is left to the clock
+tree and to sizing on late paths, which keeps the top's SLVT share at about 15%.
 
 The top's core is the whole die. Standard-cell rows exist only in the spine, and the channels are
 blocked for cells. The middle channel of the south row carries ``clk`` from the south edge to the
