@@ -170,15 +170,17 @@ check_settings = CHECK_UTILIZATION=$(TILE_UTILIZATION) CHECK_UTILIZATION_SPREAD=
   CHECK_CHAINS=$(TILE_SCAN_CHAINS) CHECK_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) \
   CHECK_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) CHECK_LIMITS=signoff/divot_tile.limits.toml
 
-$(TILE_BUILD)/reports/check_floorplan.log: $(TILE_BUILD)/4_place.odb flow/check_floorplan.tcl
-	CHECK_DEF=$(TILE_BUILD)/4_place.def $(check_settings) openroad -no_splash -exit flow/check_floorplan.tcl \
+# on the routed tile, since the chains are stitched a second time after the
+# clock tree and only then hold every flop
+$(TILE_BUILD)/reports/check_floorplan.log: $(TILE_BUILD)/6_route.odb flow/check_floorplan.tcl
+	CHECK_DEF=$(TILE_BUILD)/6_route.def $(check_settings) openroad -no_splash -exit flow/check_floorplan.tcl \
 	  > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 # the check must fail on a placement whose first SRAM was moved off the north edge
-tile-check-selftest: $(TILE_BUILD)/4_place.odb flow/check_floorplan.tcl
+tile-check-selftest: $(TILE_BUILD)/6_route.odb flow/check_floorplan.tcl
 	awk '/fakeram_256x128/ && !done { sub(/\( [0-9]+ [0-9]+ \) [A-Z]+ ;/, "( 60000 5000 ) N ;"); done = 1 } { print }' \
-	  $(TILE_BUILD)/4_place.def > $(TILE_BUILD)/reports/moved_macro.def
+	  $(TILE_BUILD)/6_route.def > $(TILE_BUILD)/reports/moved_macro.def
 	! CHECK_DEF=$(TILE_BUILD)/reports/moved_macro.def $(check_settings) openroad -no_splash -exit \
 	  flow/check_floorplan.tcl > $(TILE_BUILD)/reports/check_moved_macro.log 2>&1
 	grep FAIL $(TILE_BUILD)/reports/check_moved_macro.log

@@ -160,3 +160,31 @@ foreach name [lsort -unique $links] {
         drop_unread_buffers $net
     }
 }
+
+# a scan output that a flop drives straight gets a buffer at the port, since
+# the old links' buffers were dropped above and every switching port needs one
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach port [$block getBTerms] {
+    if {![string match "scan_out*" [$port getName]]} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set driver {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    if {$driver eq "" || ![[$driver getMaster] isSequential]} continue
+    set name [string map {[ _ ] {}} [$port getName]]
+    set buffer [odb::dbInst_create $block $port_buffer "${name}_port_buffer"]
+    set buffered [odb::dbNet_create $block "${name}_port_net"]
+    $port connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [lindex [$port getBPins] 0]
+    set pin_box [lindex [$box getBoxes] 0]
+    $buffer setLocation [$pin_box xMin] [[$driver getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    puts "scan output [$port getName] buffered"
+}
+global_connect
