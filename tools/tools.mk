@@ -63,3 +63,10 @@ define synthesis_stages
 	  || { tail -n 30 $(7)/synthesis.log; exit 1; }
 	cmp -s $(7)/netlist.v $(6) || echo "note: $(6) differs from the netlist beside the stages in $(7)"
 endef
+
+# the team's tools must be on PATH before any step runs
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
