@@ -137,7 +137,7 @@ var
   switched: boolean;
   need_switch: boolean;
 
--- helpers
+-- functions
 
 function same_pic(a: picture_t; b: picture_t): boolean;
 begin
