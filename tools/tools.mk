@@ -1,3 +1,6 @@
+ifndef tools_included
+tools_included := 1
+
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
@@ -70,3 +73,5 @@ tools-present:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+endif
