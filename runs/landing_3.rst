@@ -43,3 +43,19 @@ recon_middle -230, recon_out -56, memory_in -142, memory_out -160,
 results_in -283, results_out +53. Keeping repair buffers off SLVT cost the top
 about 150 ps of worst slack on the same RTL (-241 ps with them); the setup of
 the top remains the main open item.
+
+Whole sign-off of the resized tile
+----------------------------------
+
+The sign-off command was then run whole on the rebuilt tile (flow of commit
+d65b349, RTL of commit 910ac0e) with ``--record``::
+
+    PASS  electrical   13 of 13 items passed, 183 s
+    PASS  slack        36 of 36 items passed, 185 s
+    PASS  drc          3 of 3 items passed, 696 s
+    PASS  mutants      2 of 2 items passed, 713 s
+    PASS  ir           2 of 2 items passed, 738 s
+    SIGNOFF PASS divot_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +57.3 ps and hold +11.5 ps at sign-off, 62.3 mW in the workload at TT,
+core 21,142 um2. The figures are in ``runs/signoff.csv``.

@@ -17,7 +17,7 @@ top_route_1                    divot_me    GDS             -263.9    -690,701   
 top_route_2                    divot_me    GDS             -242.0    -123,497    +4.5      19           0            --
 utilization_slvt_3             divot_tile  GDS, views      +8.0      0           +5.8      0            0            12,691 (60%)
 utilization_slvt_3             divot_me    detailed route  -390.7    -936,861    +2.3      11           0            180,291
-landing_3                      divot_tile  GDS, views      +19.2     0           +7.1      0            0            60.6%
+landing_3                      divot_tile  GDS, sign-off   +19.2     0           +7.1      0            0            60.6%
 landing_3                      divot_me    GDS             -347.0    -833,708    +0.8      17           0            --
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 

@@ -3,15 +3,15 @@ divot_tile,bench_cycles,13808
 divot_tile,bench_cycles_per_block,16
 divot_tile,bench_result_latency,17
 divot_tile,bench_row_turn_stall,0
-divot_tile,cell_area_um2,7133.38
+divot_tile,cell_area_um2,7096.65
 divot_tile,core_area_um2,21142.2
 divot_tile,die_area_um2,21275.1
 divot_tile,excepted_endpoints,0
 divot_tile,exceptions,2
-divot_tile,hold_slack_ns,0.011691
+divot_tile,hold_slack_ns,0.011534
 divot_tile,period_ns,0.709
-divot_tile,power_mw,62.4824
-divot_tile,setup_slack_ns,0.087575
+divot_tile,power_mw,62.2995
+divot_tile,setup_slack_ns,0.057339
 divot_tile,synth_cells,33911
 divot_tile,timed_endpoints,33708
-divot_tile,wire_length_um,403448
+divot_tile,wire_length_um,397163
