@@ -303,6 +303,7 @@ foreach sdc $::env(ME_SDC) {
 }
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOOKS)/design.tcl
+source $::env(FLOW_HOOKS)/top_design.tcl
 set_dont_use $::env(ME_DONT_USE)
 estimate_placed
 
