@@ -83,16 +83,16 @@ module me_merge (
       merge_valid <= arrive;
   end
 
+  // Loaded every cycle and read only behind merge_valid. An enable from
+  // tile 0 alone would have to reach all 500 registers from the west end.
   always @(posedge clk) begin
-    if (arrive) begin
-      merge_l0_valid <= best_l0_valid;
-      merge_l1_valid <= best_l1_valid;
-      merge_l0_cost  <= best_l0_cost;
-      merge_l1_cost  <= best_l1_cost;
-      merge_l0_col   <= best_l0_col;
-      merge_l1_col   <= best_l1_col;
-      merge_info     <= info[info_read_ptr];
-    end
+    merge_l0_valid <= best_l0_valid;
+    merge_l1_valid <= best_l1_valid;
+    merge_l0_cost  <= best_l0_cost;
+    merge_l1_cost  <= best_l1_cost;
+    merge_l0_col   <= best_l0_col;
+    merge_l1_col   <= best_l1_col;
+    merge_info     <= info[info_read_ptr];
   end
 
   assign pass_leave = merge_valid;
