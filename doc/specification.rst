@@ -359,7 +359,9 @@ a picture be released once the whole picture is reconstructed. MARGIN is the loo
 rows at reset. The scoreboard evaluates one tile a cycle in turn, and a BUF_ROWS or MARGIN read takes
 the table's read port for a cycle and delays the turn. A change to a buffer's entry withdraws the
 release of every tile that holds that buffer for one cycle, so no burst is issued on a release that
-the new entry would not give.
+the new entry would not give. Each prefetch engine hands the scoreboard its pair's last tile row from
+a register, and takes no release in the cycle after its work pair changes, so a release is never
+judged on the previous pair's rows.
 
 Prefetch engines and arbiter
 ----------------------------
@@ -397,14 +399,16 @@ beat a cycle needs.
    * - address queue ahead of ``m_axi_arvalid``
      - 4 requests
    * - read-data slice behind ``m_axi_rready``, after the edge register
-     - 3 beats
+     - 4 beats
    * - passes in flight
      - 8
 
 The tag queue covers a memory latency of about 180 cycles at one beat a cycle. The tag queue gives
 each returning beat its tile, slot pair and window row, in issue order. The R channel's inputs enter
-registers at the edge, so ``m_axi_rready`` counts the one beat that can still arrive after it falls,
-and the slice of three beats keeps one beat a cycle flowing. The refill beat is registered once at
+registers at the edge, so ``m_axi_rready`` counts the one beat that can still arrive after it falls.
+It does not count the beat that the slice sends in the same cycle, so that the send decision, which
+reads the tag queue's head and the landing credits, never reaches the port register at the east
+edge. The slice holds four beats to cover that beat and still keeps one beat a cycle flowing. The refill beat is registered once at
 the memory port and once more for each half of the block (tiles 0, 1, 4, 5 and tiles 2, 3, 6, 7), so
 no segment crosses more than about half the block's width. Each half's register drives its four
 tiles' ``fill_data``, with ``fill_valid``, ``fill_row`` and ``fill_pair`` for each tile. The two extra

@@ -29,13 +29,13 @@ module wc_fill (
   output wire          idle
 );
 
-  // port registers, read data slice of three entries, registered ready
+  // port registers, read data slice of four entries, registered ready
   reg          port_valid;
   reg  [258:0] port_beat;
-  reg  [258:0] slice [0:2];
+  reg  [258:0] slice [0:3];
   reg  [1:0]   slice_write;
   reg  [1:0]   slice_read;
-  reg  [1:0]   slice_count;
+  reg  [2:0]   slice_count;
   reg          rready_q;
 
   reg  [4:0]   credits [0:7];
@@ -49,47 +49,53 @@ module wc_fill (
 
   wire         take = port_valid;
   wire [258:0] head = slice[slice_read];
-  wire         slice_ready = slice_count != 2'd0;
+  wire         slice_ready = slice_count != 3'd0;
   wire         send = slice_ready & head_valid & (credits[head_tile] >= 5'd2);
   wire         stray = slice_ready & ~head_valid;
   wire         drop = send | stray;
   wire         last_beat = beat == 3'd7;
-  wire [1:0]   slice_next = slice_count + {1'b0, take} - {1'b0, drop};
-  wire [2:0]   slice_claim = {1'b0, slice_next} + {2'd0, rready_q};
+  wire [2:0]   slice_next = slice_count + {2'd0, take} - {2'd0, drop};
+  wire [2:0]   slice_claim = slice_count + {2'd0, take} + {2'd0, rready_q};
 
   // the raw port inputs go straight into registers at the edge
   always @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
-      port_beat <= 259'd0;
     end else begin
       port_valid <= m_axi_rvalid & rready_q;
-      port_beat <= {m_axi_rlast, m_axi_rresp, m_axi_rdata};
     end
   end
 
+  // data registers carry no reset, since a valid bit or count qualifies each
+  always @(posedge clk) begin
+    port_beat <= {m_axi_rlast, m_axi_rresp, m_axi_rdata};
+  end
+
   // A beat taken at the port reaches the slice one edge later, so rready counts the beat
-  // that may still be taken in this cycle. With three entries the slice holds every beat
-  // that arrives after rready falls, and one beat a cycle still flows.
+  // that may still be taken in this cycle. It leaves out the beat that the slice sends in
+  // this cycle, so that the send decision never reaches the port register at the east edge,
+  // and the fourth entry covers that beat. One beat a cycle still flows.
   always @(posedge clk) begin
     if (rst) begin
-      slice[0] <= 259'd0;
-      slice[1] <= 259'd0;
-      slice[2] <= 259'd0;
       slice_write <= 2'd0;
       slice_read <= 2'd0;
-      slice_count <= 2'd0;
+      slice_count <= 3'd0;
       rready_q <= 1'b0;
     end else begin
       if (take) begin
-        slice[slice_write] <= port_beat;
-        slice_write <= (slice_write == 2'd2) ? 2'd0 : slice_write + 2'd1;
+        slice_write <= slice_write + 2'd1;
       end
       if (drop) begin
-        slice_read <= (slice_read == 2'd2) ? 2'd0 : slice_read + 2'd1;
+        slice_read <= slice_read + 2'd1;
       end
       slice_count <= slice_next;
-      rready_q <= slice_claim < 3'd3;
+      rready_q <= slice_claim < 3'd4;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take) begin
+      slice[slice_write] <= port_beat;
     end
   end
 
@@ -136,26 +142,27 @@ module wc_fill (
   assign axi_error = error_q;
 
   // fill registers toward the tiles
-  always @(posedge clk) begin : p_fill
+  always @(posedge clk) begin : p_fill_valid
     integer t;
     if (rst) begin
       fill_valid_q <= 8'd0;
-      fill_data_q <= 256'd0;
-      for (t = 0; t < 8; t = t + 1) begin
-        fill_row_q[t] <= 6'd0;
-        fill_pair_q[t] <= 3'd0;
-      end
     end else begin
       for (t = 0; t < 8; t = t + 1) begin
         fill_valid_q[t] <= send & (head_tile == t[2:0]);
-        if (send & (head_tile == t[2:0])) begin
-          fill_row_q[t] <= {head_row, beat};
-          fill_pair_q[t] <= head_pair;
-        end
       end
-      if (send) begin
-        fill_data_q <= head[255:0];
+    end
+  end
+
+  always @(posedge clk) begin : p_fill_data
+    integer t;
+    for (t = 0; t < 8; t = t + 1) begin
+      if (send & (head_tile == t[2:0])) begin
+        fill_row_q[t] <= {head_row, beat};
+        fill_pair_q[t] <= head_pair;
       end
+    end
+    if (send) begin
+      fill_data_q <= head[255:0];
     end
   end
 
@@ -172,23 +179,20 @@ module wc_fill (
   always @(posedge clk) begin
     if (rst) begin
       west_valid <= 4'd0;
-      west_row <= 24'd0;
-      west_pair <= 12'd0;
-      west_data <= 256'd0;
       east_valid <= 4'd0;
-      east_row <= 24'd0;
-      east_pair <= 12'd0;
-      east_data <= 256'd0;
     end else begin
       west_valid <= {fill_valid_q[5], fill_valid_q[4], fill_valid_q[1], fill_valid_q[0]};
-      west_row <= {fill_row_q[5], fill_row_q[4], fill_row_q[1], fill_row_q[0]};
-      west_pair <= {fill_pair_q[5], fill_pair_q[4], fill_pair_q[1], fill_pair_q[0]};
-      west_data <= fill_data_q;
       east_valid <= {fill_valid_q[7], fill_valid_q[6], fill_valid_q[3], fill_valid_q[2]};
-      east_row <= {fill_row_q[7], fill_row_q[6], fill_row_q[3], fill_row_q[2]};
-      east_pair <= {fill_pair_q[7], fill_pair_q[6], fill_pair_q[3], fill_pair_q[2]};
-      east_data <= fill_data_q;
     end
+  end
+
+  always @(posedge clk) begin
+    west_row <= {fill_row_q[5], fill_row_q[4], fill_row_q[1], fill_row_q[0]};
+    west_pair <= {fill_pair_q[5], fill_pair_q[4], fill_pair_q[1], fill_pair_q[0]};
+    west_data <= fill_data_q;
+    east_row <= {fill_row_q[7], fill_row_q[6], fill_row_q[3], fill_row_q[2]};
+    east_pair <= {fill_pair_q[7], fill_pair_q[6], fill_pair_q[3], fill_pair_q[2]};
+    east_data <= fill_data_q;
   end
 
   assign fill_valid = {east_valid[3:2], west_valid[3:2], east_valid[1:0], west_valid[1:0]} & {8{~rst}};

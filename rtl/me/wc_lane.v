@@ -53,7 +53,18 @@ module wc_lane (
   wire        work_next = (work_left == 4'd0) & (steps > 4'd1);
   wire        work_change = clear | restart | work_next | (claim & (claim_slot == work_slot));
 
-  assign need_ty = work_ty_first + {5'd0, work_bursts} - 9'd1;
+  // The scoreboard compares a registered copy of the last tile row, and a
+  // release waits a cycle after each change of the work pair, so that it is
+  // never judged on the previous pair's rows.
+  reg  [8:0]  need_ty_q;
+  reg         work_change_q;
+
+  always @(posedge clk) begin
+    need_ty_q <= work_ty_first + {5'd0, work_bursts} - 9'd1;
+    work_change_q <= work_change;
+  end
+
+  assign need_ty = need_ty_q;
   assign req_ty = work_ty_first + {5'd0, work_done};
   assign req_slot = work_slot;
   assign req_deadline = {work_slot - win_slot0, work_done[2:0]};
@@ -78,7 +89,7 @@ module wc_lane (
     if (rst) begin
       released_q <= 1'b0;
     end else begin
-      released_q <= requesting & ~work_change & ~score_change & (released_q | release_hit);
+      released_q <= requesting & ~work_change & ~work_change_q & ~score_change & (released_q | release_hit);
     end
   end
 
