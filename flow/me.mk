@@ -63,8 +63,10 @@ export ME_SPINE ?= 100
 export ME_INPUT_CELLS ?= u_input.*
 export ME_THROUGH_WEST_CELLS ?= u_through_west.*
 export ME_THROUGH_EAST_CELLS ?= u_through_east.*
+# the read data slice stays with the refill logic, since its count takes the
+# send decision of the tag queue's head
 export ME_MEMORY_PORT_CELLS ?= u_wincache.u_ar_channel.fifo_* u_wincache.u_ar_channel.arvalid_q* \
-  u_wincache.u_ar_channel.free_slots* u_wincache.u_fill.slice* u_wincache.u_fill.rready_q*
+  u_wincache.u_ar_channel.free_slots* u_wincache.u_fill.port_* u_wincache.u_fill.rready_q*
 export ME_RESULT_CELLS ?= u_result_queue.*
 # the memory port's fence at the middle of the east edge: its depth from the
 # edge and its height, in um

@@ -187,6 +187,9 @@ set layer_nets [through_bus_wires]
 set layer_range $::env(ME_THROUGH_LAYERS)
 source $::env(FLOW_HOOKS)/net_layers.tcl
 
+# a buffer at every port that switches, which the repairs keep
+buffer_ports -inputs -outputs
+
 estimate_placed
 repair_design
 detailed_placement
