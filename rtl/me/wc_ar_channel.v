@@ -41,6 +41,7 @@ module wc_ar_channel (
   reg  [2:0]  fifo_count;
   reg  [2:0]  free_slots;
   reg         arvalid_q;
+  reg         handshake_q;
 
   wire        base_write = creg_valid & creg_write & (creg_addr[11:6] == 6'b000010);
   wire        handshake = arvalid_q & m_axi_arready;
@@ -102,6 +103,7 @@ module wc_ar_channel (
       fifo_count <= 3'd0;
       free_slots <= DEPTH;
       arvalid_q <= 1'b0;
+      handshake_q <= 1'b0;
       for (i = 0; i < DEPTH; i = i + 1) begin
         fifo_addr[i] <= 32'd0;
       end
@@ -114,7 +116,11 @@ module wc_ar_channel (
         fifo_read <= fifo_read + 2'd1;
       end
       fifo_count <= fifo_count + {2'd0, push} - {2'd0, handshake};
-      free_slots <= free_slots - {2'd0, issue} + {2'd0, handshake};
+      // A slot is given back a cycle after its request leaves, so that the
+      // count stays with the arbiter and only a register crosses from the
+      // port at the east edge.
+      handshake_q <= handshake;
+      free_slots <= free_slots - {2'd0, issue} + {2'd0, handshake_q};
       arvalid_q <= (fifo_count + {2'd0, push} - {2'd0, handshake}) != 3'd0;
     end
   end
