@@ -12,13 +12,16 @@ TOOL_THREADS ?= 4
 FLOW_HOOKS := $(CURDIR)/tools/hooks
 export FLOW_HOOKS
 
+# the synthesis script; the top's adds its own estimate settings
+SYNTH_SCRIPT ?= tools/synth.tcl
+
 # $(call synthesize,TOP,RTL_FILES,SDC,BLACKBOXES,LIBERTY,NETLIST)
 # the log lands beside the netlist
 define synthesize
 	mkdir -p $(dir $(6))
 	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOXES='$(4)' \
 	SYNTH_LIBS='$(5)' SYNTH_NETLIST='$(6)' SYNTH_THREADS=$(TOOL_THREADS) \
-	$(GATESYN) tools/synth.tcl > $(basename $(6)).log 2>&1 \
+	$(GATESYN) $(SYNTH_SCRIPT) > $(basename $(6)).log 2>&1 \
 	  || { tail -n 30 $(basename $(6)).log; exit 1; }
 endef
 
@@ -62,6 +65,7 @@ define synthesis_stages
 	mkdir -p $(7)
 	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOXES='$(4)' \
 	SYNTH_LIBS='$(5)' SYNTH_NETLIST='$(7)/netlist.v' SYNTH_THREADS=$(TOOL_THREADS) EQUIV_STAGES='$(7)/stages' \
+	EQUIV_SYNTH_SCRIPT='$(abspath $(SYNTH_SCRIPT))' \
 	$(GATESYN) tools/equiv/stages.tcl > $(7)/synthesis.log 2>&1 \
 	  || { tail -n 30 $(7)/synthesis.log; exit 1; }
 	cmp -s $(7)/netlist.v $(6) || echo "note: $(6) differs from the netlist beside the stages in $(7)"

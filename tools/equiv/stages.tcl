@@ -4,4 +4,4 @@ rename synthesize synthesize_plain
 proc synthesize {args} {
     synthesize_plain -stages $::env(EQUIV_STAGES) {*}$args
 }
-source [file join [file dirname [info script]] .. synth.tcl]
+source $::env(EQUIV_SYNTH_SCRIPT)
