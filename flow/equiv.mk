@@ -19,6 +19,7 @@ ME_EQUIV_SYNTHESIS = $(EQUIV_BUILD)/me_synthesis
 tile-equiv: $(TILE_BUILD)/$(TILE_EQUIV_STAGE).odb
 	$(call prove_netlist,divot_tile,$(TILE_RTL),$(TILE_EQUIV_NETLIST),$(EQUIV_BUILD)/tile,$(SLOW_LIB_FILES),clk,)
 
+$(ME_EQUIV_SYNTHESIS)/netlist.v: private SYNTH_SCRIPT = tools/synth_me.tcl
 $(ME_EQUIV_SYNTHESIS)/netlist.v: $(ME_NETLIST) tools/equiv/stages.tcl
 	$(call synthesis_stages,divot_me,$(ME_RTL),$(ME_SDC),,$(ME_SYNTH_LIB_FILES) $(ME_TILE_LIB),$(ME_NETLIST),$(ME_EQUIV_SYNTHESIS))
 

@@ -63,10 +63,10 @@ export ME_SPINE ?= 100
 export ME_INPUT_CELLS ?= u_input.*
 export ME_THROUGH_WEST_CELLS ?= u_through_west.*
 export ME_THROUGH_EAST_CELLS ?= u_through_east.*
-# the read data slice stays with the refill logic, since its count takes the
-# send decision of the tag queue's head
+# the read data slice and the request credits stay with the refill logic and
+# the arbiter, since they take the send and issue decisions
 export ME_MEMORY_PORT_CELLS ?= u_wincache.u_ar_channel.fifo_* u_wincache.u_ar_channel.arvalid_q* \
-  u_wincache.u_ar_channel.free_slots* u_wincache.u_fill.port_* u_wincache.u_fill.rready_q*
+  u_wincache.u_ar_channel.handshake_q* u_wincache.u_fill.port_* u_wincache.u_fill.rready_q*
 export ME_RESULT_CELLS ?= u_result_queue.*
 # the memory port's fence at the middle of the east edge: its depth from the
 # edge and its height, in um
@@ -145,7 +145,10 @@ me-route: $(ME_BUILD)/6_route.odb
 me-gds: $(ME_BUILD)/divot_me.gds
 me-picture: $(ME_BUILD)/reports/4_place.png $(ME_BUILD)/reports/me_routed.png
 
-$(ME_NETLIST): $(ME_RTL) $(ME_SDC) $(ME_TILE_LIB) tools/synth.tcl
+# the port budgets count from the mean clock arrival, so synthesis charges
+# the ports no clock tree
+$(ME_NETLIST): private SYNTH_SCRIPT = tools/synth_me.tcl
+$(ME_NETLIST): $(ME_RTL) $(ME_SDC) $(ME_TILE_LIB) tools/synth.tcl tools/synth_me.tcl
 	$(call synthesize,divot_me,$(ME_RTL),$(ME_SDC),,$(ME_SYNTH_LIB_FILES) $(ME_TILE_LIB),$@)
 
 $(ME_BUILD)/1_floorplan.odb: $(ME_NETLIST) $(ME_TILE_LEF) flow/me/1_floorplan.tcl $(FLOW_HOOKS)/top_design.tcl
@@ -169,12 +172,12 @@ $(ME_BUILD)/4_place.odb: $(ME_BUILD)/3_pins.odb flow/me/4_place.tcl flow/me/load
 # placed timing at the slow corner, with the port budgets of rev A and of
 # rev B; the rev B report builds on the rev A one, so that a stale placement
 # is never rebuilt with the rev B budgets
-$(ME_BUILD)/reports/place_revA.rpt: export DIVOT_REVISION = A
+$(ME_BUILD)/reports/place_revA.rpt: private export DIVOT_REVISION = A
 $(ME_BUILD)/reports/place_revA.rpt: $(ME_BUILD)/4_place.odb flow/me/timing.tcl flow/me/load.tcl
 	mkdir -p $(ME_BUILD)/reports
 	$(call pnr_stage,me,timing,$(ME_BUILD))
 
-$(ME_BUILD)/reports/place_revB.rpt: export DIVOT_REVISION = B
+$(ME_BUILD)/reports/place_revB.rpt: private export DIVOT_REVISION = B
 $(ME_BUILD)/reports/place_revB.rpt: $(ME_BUILD)/reports/place_revA.rpt
 	$(call pnr_stage,me,timing,$(ME_BUILD))
 

@@ -247,8 +247,9 @@ proc report_arrivals {arrivals} {
 }
 
 # Balance the heads: the earliest head's mean moves towards the latest by
-# one delay buffer at a time, placed at the root, until it is within half a
-# buffer's delay.
+# one delay buffer at a time, placed at the root, until it is within one
+# buffer's delay. With three heads a tighter end let them overtake each
+# other in turn, and 40 buffers took every head from 570 to 800 ps.
 set delays 0
 set step 20.0
 while 1 {
@@ -258,7 +259,7 @@ while 1 {
     set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
     set gap [expr {$target - [dict get $means $earliest]}]
     puts "[report_arrivals $arrivals]\n"
-    if {$gap < $step / 2} break
+    if {$gap < $step} break
     if {$delays >= 40} {
         error "the tree does not balance after $delays delay buffers"
     }
