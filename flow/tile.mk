@@ -147,9 +147,12 @@ $(TILE_BUILD)/views/divot_tile_views.sdc: $(TILE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
-$(TILE_BUILD)/views/divot_tile_%.lib: private export TILE_SDC = $(TILE_BUILD)/views/divot_tile_views.sdc
-$(TILE_BUILD)/views/divot_tile_%.lib: private export VIEW_NAME = $*
-$(TILE_BUILD)/views/divot_tile_%.lib: private export VIEW_CORNER = $(call view_corner,$*)
+# The view stage reads its constraints under a name of its own: a pattern's
+# settings pass to its prerequisites, and as TILE_SDC they had reached the
+# tile's synthesis.
+$(TILE_BUILD)/views/divot_tile_%.lib: export VIEW_SDC = $(TILE_BUILD)/views/divot_tile_views.sdc
+$(TILE_BUILD)/views/divot_tile_%.lib: export VIEW_NAME = $*
+$(TILE_BUILD)/views/divot_tile_%.lib: export VIEW_CORNER = $(call view_corner,$*)
 $(TILE_BUILD)/views/divot_tile_%.lib: $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/views/divot_tile_views.sdc flow/tile/8_views.tcl flow/tile/abstract.tcl
 	$(call pnr_stage,tile,8_views,$(TILE_BUILD))
 	mv $(TILE_BUILD)/logs/8_views.log $(TILE_BUILD)/logs/8_views_$*.log

@@ -1,4 +1,5 @@
 set previous 6_route
+set ::env(TILE_SDC) $::env(VIEW_SDC)
 set corners [list $::env(VIEW_CORNER)]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
