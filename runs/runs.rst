@@ -19,6 +19,8 @@ utilization_slvt_3             divot_tile  GDS, views      +8.0      0          
 utilization_slvt_3             divot_me    detailed route  -390.7    -936,861    +2.3      11           0            180,291
 landing_3                      divot_tile  GDS, sign-off   +19.2     0           +7.1      0            0            60.6%
 landing_3                      divot_me    GDS             -347.0    -833,708    +0.8      17           0            --
+top_route_3, crosstalk off     divot_me    GDS             +1.0      0           +14.0     19           0            --
+top_route_3, final             divot_me    GDS             +3.6      0           +5.2      19           0            179,541
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
 Slack of tile_signoff_2 is the sign-off command's; the other rows give the
