@@ -893,6 +893,20 @@ module divot_tb;
     wait_drained();
     check_slot_map("after the listed picture's tag was written back");
     checked.push_back("lists: a listed picture stays in its tile while its buffer shows another tag");
+
+    // random switches, one block each
+    configure(32, 16, 2, 8);
+    for (int step = 0; step < 30; step++) begin
+      int random_set;
+      random_set = add_set(random_lists());
+      store_set_pictures(random_set);
+      write_lists(random_set);
+      commit(random_set);
+      push_block(make_block(0, 0, 1, random_set, 0));
+      wait_drained();
+      check_slot_map($sformatf("random switch %0d", step));
+    end
+    checked.push_back("lists: 30 random switches of one to eight pictures, mostly in two layers, slot map after each");
   endtask
 
   // row-done messages, buffer reuse, margin
@@ -915,6 +929,15 @@ module divot_tb;
     push_picture(reuse[0], 1, 2, 0);
     wait_drained();
     expect_register(BUF_ROWS + 4 * 5, ('h11 << 16) | 64, "BUF_ROWS of a finished picture");
+
+    // a repeated and a stale message of the same tag
+    row_messages.push_back('{due_cycle: cycle, buffer: 5, tag: 'h11, rows: 64});
+    row_messages.push_back('{due_cycle: cycle, buffer: 5, tag: 'h11, rows: 40});
+    while (row_messages.size() > 0)
+      @(posedge clk);
+    repeat (10)
+      @(posedge clk);
+    expect_register(BUF_ROWS + 4 * 5, ('h11 << 16) | 64, "BUF_ROWS after a repeated and a stale message");
 
     // buffer 5 leaves the lists and is reused for a picture still being
     // reconstructed, with late messages; buffer 9 is counted before it is listed
@@ -946,6 +969,7 @@ module divot_tb;
     checked.push_back("rowdone: buffer 5 reused with a new tag while its old count was 64, late messages");
     checked.push_back("rowdone: no read of rows before their release for the right tag (every burst)");
     checked.push_back("rowdone: messages for a buffer before its picture is listed are kept");
+    checked.push_back("rowdone: a repeated or stale message of the stored tag keeps the larger count");
     checked.push_back("rowdone: MARGIN 12 honoured, live BUF_ROWS reads, rowdone_valid gaps");
   endtask
 

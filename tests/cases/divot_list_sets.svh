@@ -170,3 +170,34 @@ function automatic list_set_t single_lists();
   add_entry(lists, 0, 6, 8'h60, 0, 1);
   return lists;
 endfunction
+
+// one to eight pictures in a random order, mostly in layers 0 and 1, so that
+// replacement often falls to the age order
+function automatic list_set_t random_lists();
+  list_set_t lists;
+  int buffers[16];
+  int count;
+  lists = empty_lists();
+  for (int b = 0; b < 16; b++)
+    buffers[b] = b;
+  for (int b = 15; b > 0; b--) begin
+    int other;
+    int kept;
+    other = random_range(random_state, 0, b);
+    kept = buffers[b];
+    buffers[b] = buffers[other];
+    buffers[other] = kept;
+  end
+  count = random_range(random_state, 1, 8);
+  for (int p = 0; p < count; p++) begin
+    int membership;
+    int layer;
+    membership = random_range(random_state, 0, 2);
+    layer = chance(random_state, 80) ? random_range(random_state, 0, 1) : random_range(random_state, 2, 7);
+    if (membership != 1)
+      add_entry(lists, 0, buffers[p], 8'h60 + buffers[p], layer, 1);
+    if (membership != 0)
+      add_entry(lists, 1, buffers[p], 8'h60 + buffers[p], layer, 1);
+  end
+  return lists;
+endfunction
