@@ -37,7 +37,8 @@ proc clock_buffer {name master x y input} {
     set dbu [$block getDbUnitsPerMicron]
     set cell [[ord::get_db] findMaster $master]
     set inst [odb::dbInst_create $block $cell $name]
-    set output [odb::dbNet_create $block $name]
+    # a net may not share its buffer's name in a Verilog netlist
+    set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     foreach pin [$inst getITerms] {
         if {[$pin isInputSignal]} {
