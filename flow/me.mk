@@ -59,6 +59,11 @@ export ME_TILE_FAST_LIB ?= build/tile/views/divot_tile_FF.lib
 export ME_CHANNEL ?= 10
 export ME_SPINE ?= 100
 
+# scan: the reset synchronizers stay plain flip-flops, and a scan link into a
+# net that the repairs may not touch gets a buffer of its own
+export ME_SCAN_PLAIN_CELLS ?= u_core_reset.* u_fabric_reset.*
+export ME_SCAN_LINK_BUFFER ?= BUFx2_ASAP7_75t_R
+
 # placement settings: the cells that each fence holds, by instance name
 export ME_INPUT_CELLS ?= u_input.*
 export ME_THROUGH_WEST_CELLS ?= u_through_west.*
@@ -100,7 +105,7 @@ export ME_THROUGH_EAST_MARK ?= 150
 export ME_THROUGH_PITCH ?= 125
 export ME_THROUGH_STAGGER ?= 4
 export ME_THROUGH_BUFFER ?= BUFx12f_ASAP7_75t_L
-export ME_THROUGH_REGISTER ?= DFFHQNx3_ASAP7_75t_L
+export ME_THROUGH_REGISTER ?= SDFHx3_ASAP7_75t_L
 export ME_THROUGH_INVERTER ?= INVx3_ASAP7_75t_L
 export ME_THROUGH_LAYERS ?= M6-M7
 export ME_THROUGH_LAYER ?= M6
@@ -166,7 +171,7 @@ $(ME_BUILD)/3_pins.odb: $(ME_BUILD)/2_grid.odb flow/me/3_pins.tcl flow/me/load.t
 	$(call pnr_stage,me,3_pins,$(ME_BUILD))
 
 $(ME_BUILD)/4_place.odb: $(ME_BUILD)/3_pins.odb flow/me/4_place.tcl flow/me/load.tcl \
-  $(FLOW_HOOKS)/net_layers.tcl
+  flow/me/scan_swap.tcl flow/me/scan_stitch.tcl $(FLOW_HOOKS)/net_layers.tcl
 	$(call pnr_stage,me,4_place,$(ME_BUILD))
 
 # placed timing at the slow corner, with the port budgets of rev A and of

@@ -93,6 +93,9 @@ foreach side {west east} middle [list [expr {$die_width / 4}] [expr {3 * $die_wi
         [list [expr {$middle - $refill_half}] [expr {$band_middle + $clock_half}] [expr {$middle + $refill_half}] $band_high]]
 }
 
+# scan flip-flops, stitched after the first global placement
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 global_placement -timing_driven -density $::env(ME_PLACE_DENSITY)
 
 # through-bus middle segment
@@ -186,6 +189,8 @@ puts "through-bus: [llength $repeaters] repeaters"
 set layer_nets [through_bus_wires]
 set layer_range $::env(ME_THROUGH_LAYERS)
 source $::env(FLOW_HOOKS)/net_layers.tcl
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # a buffer at every port that switches, which the repairs keep
 buffer_ports -inputs -outputs

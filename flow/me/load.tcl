@@ -89,7 +89,7 @@ proc output_term {inst} {
 proc input_terms {net} {
     set terms {}
     foreach term [$net getITerms] {
-        if {[$term isInputSignal]} {
+        if {[$term isInputSignal] && ![string match scan_link* [[$term getInst] getName]]} {
             lappend terms $term
         }
     }
@@ -111,7 +111,7 @@ proc through_bus_segment {} {
                 set inst [$term getInst]
                 if {[string match $::env(ME_THROUGH_EAST_CELLS) [$inst getName]]} continue
                 if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-                    error "[[$register getName]] reaches [$inst getName] before the second stage"
+                    error "[$register getName] reaches [$inst getName] before the second stage"
                 }
                 lappend cells $inst
                 lappend drivers [output_term $inst]
