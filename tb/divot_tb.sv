@@ -909,9 +909,32 @@ module divot_tb;
     checked.push_back("lists: 30 random switches of one to eight pictures, mostly in two layers, slot map after each");
   endtask
 
-  // row-done messages, buffer reuse, margin
+  // BUF_ROWS of every picture of a set whose entries fill both lists to four
+  task automatic set_jump_rows(int set_index, int rows);
+    for (int p = 0; p < 8; p++) begin
+      entry_t entry;
+      entry = list_sets[set_index].entry[p / 4][p % 4];
+      reg_write(BUF_ROWS + 4 * entry.buffer, (entry.tag << 16) | rows);
+    end
+  endtask
+
+  // no burst outstanding and none issued for 100 cycles
+  task automatic wait_memory_idle();
+    int quiet;
+    quiet = 0;
+    while (quiet < 100) begin
+      @(posedge clk);
+      if (beats_served == 8 * bursts_checked && !m_axi_arvalid)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  // row-done messages, buffer reuse, margin, a jump past released rows
   task automatic test_rowdone();
     int reuse[4];
+    int jump_set;
     int unsigned rows_word;
     for (int step = 0; step < 4; step++)
       reuse[step] = add_set(reuse_lists(step));
@@ -966,11 +989,41 @@ module divot_tb;
     reg_read(BUF_ROWS + 4 * 5, rows_word);
     if (rows_word[23:16] !== 8'h22)
       fail($sformatf("BUF_ROWS of buffer 5 reads %h, tag 22 expected", rows_word));
+
+    // A jump from block row 0 to block row 3 (outside the order of Divot-ME
+    // interface, Current block) restarts the claim cursor on a slot that holds a
+    // released pair of block row 1. With MARGIN 4 a count of 60 does not release
+    // the last band of block row 3, so the pair claimed there must wait. The block
+    // at (1, 0) ends the refill hold after the picture start, because a pair left
+    // unissued at a jump is never fetched. The jump is repeated at each phase of
+    // the scoreboard's eight-cycle turn, so every tile is visited in the cycle
+    // after the claim.
+    jump_set = add_set(jump_lists());
+    for (int p = 0; p < 8; p++)
+      store_picture(list_sets[jump_set].entry[p / 4][p % 4].buffer, list_sets[jump_set].entry[p / 4][p % 4].tag);
+    reg_write(MARGIN, 4);
+    write_lists(jump_set);
+    for (int phase = 0; phase < 8; phase++) begin
+      set_jump_rows(jump_set, 60);
+      commit(jump_set);
+      push_block(make_block(0, 0, 1, jump_set, 0));
+      push_block(make_block(1, 0, 0, jump_set, 0));
+      wait_drained();
+      wait_memory_idle();
+      while (cycle % 8 != phase)
+        @(posedge clk);
+      push_block(make_block(0, 3, 0, jump_set, 0));
+      repeat (300)
+        @(posedge clk);
+      set_jump_rows(jump_set, 64);
+      wait_drained();
+    end
     checked.push_back("rowdone: buffer 5 reused with a new tag while its old count was 64, late messages");
     checked.push_back("rowdone: no read of rows before their release for the right tag (every burst)");
     checked.push_back("rowdone: messages for a buffer before its picture is listed are kept");
     checked.push_back("rowdone: a repeated or stale message of the stored tag keeps the larger count");
     checked.push_back("rowdone: MARGIN 12 honoured, live BUF_ROWS reads, rowdone_valid gaps");
+    checked.push_back("rowdone: a jump of three block rows (outside raster order) waits for its own rows although the claimed slot's previous pair was released, at every phase of the scoreboard turn");
   endtask
 
   // backpressure everywhere and a varying number of passes a position

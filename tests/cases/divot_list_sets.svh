@@ -144,6 +144,17 @@ function automatic list_set_t reuse_lists(int step);
   return lists;
 endfunction
 
+// eight pictures whose memory is written but whose row-done messages are late,
+// so that only BUF_ROWS releases them
+function automatic list_set_t jump_lists();
+  list_set_t lists;
+  int buffers[8] = '{0, 1, 2, 4, 6, 8, 10, 11};
+  lists = empty_lists();
+  for (int p = 0; p < 8; p++)
+    add_entry(lists, p / 4, buffers[p], 8'hA0 + buffers[p], p % 4, 0);
+  return lists;
+endfunction
+
 function automatic list_set_t backpressure_lists();
   list_set_t lists;
   lists = empty_lists();
