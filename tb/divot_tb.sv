@@ -701,6 +701,7 @@ module divot_tb;
     int edge_set;
     int tie_set;
     int narrow_set;
+    int tall_set;
     edge_set = add_set(edge_lists());
     tie_set = add_set(tie_lists());
     narrow_set = add_set(narrow_lists());
@@ -748,6 +749,16 @@ module divot_tb;
     push_picture(narrow_set, 3, 3, 2);
     wait_drained();
     checked.push_back("edges: 32x20 picture held by one tile for both lists");
+
+    // a tall picture one pair wide, whose landing pair lies eight block rows on
+    tall_set = add_set(tall_lists());
+    configure(32, 200, 2, 8);
+    store_set_pictures(tall_set);
+    write_lists(tall_set);
+    commit(tall_set);
+    push_picture(tall_set, 1, 2, 1);
+    wait_drained();
+    checked.push_back("edges: 32x200 picture in raster order, one pair a row, through its last block row");
 
     // black, white and barred references against current rows of 255 and 0
     configure(64, 32, 5, 8);

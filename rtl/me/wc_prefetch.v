@@ -60,8 +60,10 @@ module wc_prefetch (
 
   wire [8:0]  row_delta = {1'b0, cur_by} - {1'b0, win_by};
   wire        row_behind = cur_by < win_by;
-  wire        row_far = row_delta > 9'd7;
-  wire [9:0]  row_offset = row_delta[2:0] * pairs_per_row;
+  // With one pair a row the landing pair lies eight rows on, so eight rows
+  // still count; nine and more are always out of the window.
+  wire        row_far = row_delta > 9'd8;
+  wire [9:0]  row_offset = row_delta[3:0] * pairs_per_row;
   wire [11:0] distance = {2'd0, row_offset} + {5'd0, cur_q} - {5'd0, win_qlo};
   wire [1:0]  kind = (row_behind | row_far | distance[11] | (distance > 12'd8)) ? KIND_OUT :
                      (distance == 12'd8) ? KIND_WAIT : KIND_IN;

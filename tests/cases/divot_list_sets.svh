@@ -46,6 +46,14 @@ function automatic list_set_t narrow_lists();
   return lists;
 endfunction
 
+// tall picture one pair wide: one picture in L0 alone
+function automatic list_set_t tall_lists();
+  list_set_t lists;
+  lists = empty_lists();
+  add_entry(lists, 0, 15, 8'h35, 0, 1);
+  return lists;
+endfunction
+
 // list switches of a hierarchical GOP, in decoding order
 function automatic list_set_t gop_lists(int picture);
   list_set_t lists;
