@@ -44,16 +44,17 @@ define prove
 	$(EQCHECK) --config $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-# $(call prove_netlist,TOP,RTL_FILES,NETLIST,WORKDIR,LIBERTY,CLOCKS,BOXES,HINTS)
+# $(call prove_netlist,TOP,RTL_FILES,NETLIST,WORKDIR,LIBERTY,CLOCKS,BOXES,HINTS,TIES)
 # proves a layout netlist equal to the RTL with scan held off; BOXES are RTL
 # modules compared at their pins, HINTS an optional folder of synthesis
-# stages, and WORKDIR/result holds the outcome
+# stages, TIES instance pins (INSTANCES/PIN=WIDTH) that scan rewires and that
+# both designs tie to zeros, and WORKDIR/result holds the outcome
 EQUIV_WALL ?= 1800
 define prove_netlist
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQUIV_TOP='$(1)' EQUIV_FILES='$(2)' EQUIV_NETLIST='$(3)' \
 	EQUIV_DIR='$(4)' EQUIV_LIBS='$(5)' EQUIV_CLOCKS='$(6)' EQUIV_BOXES='$(7)' EQUIV_HINTS='$(8)' \
 	EQUIV_SCAN_ENABLE=scan_en EQUIV_SCAN_OUT=scan_out EQUIV_THREADS=$(TOOL_THREADS) \
-	EQUIV_WALL=$(EQUIV_WALL) tools/equiv/prove.sh
+	EQUIV_TIE_PINS='$(9)' EQUIV_WALL=$(EQUIV_WALL) tools/equiv/prove.sh
 endef
 
 # $(call synthesis_stages,TOP,RTL_FILES,SDC,BLACKBOXES,LIBERTY,NETLIST,DIR)

@@ -36,6 +36,22 @@ if ! "$gatesyn" ref --top "$EQUIV_TOP" "${lib_args[@]}" "${box_args[@]}" \
     finish "reference refused"
 fi
 
+# Instance pins that scan insertion rewires (a tile's scan inputs behind the
+# spine's segments) are tied to zeros in both designs: with the scan enable
+# held at 0 nothing reads them, and the tile is compared at its pins.
+tie_args=()
+for tie in ${EQUIV_TIE_PINS:-}; do
+    tie_args+=(--tie-pin "$tie")
+done
+if [ ${#tie_args[@]} -gt 0 ]; then
+    if ! python3 tools/equiv/netlist_copy.py --tie-only "${tie_args[@]}" \
+            "$work/in/ref.v" "$work/in/ref_tied.v" > "$work/tie.log" 2>&1; then
+        cat "$work/tie.log"
+        finish "reference refused"
+    fi
+    mv "$work/in/ref_tied.v" "$work/in/ref.v"
+fi
+
 # an x of the reference (a read past an array's end, say) may be any value
 # in the netlist; a read before its write means that simulation and the
 # netlist differ, which the proof does not see
@@ -47,7 +63,7 @@ grep -E '^(x|z|undriven|full_case|parallel_case|latch|timing) ' "$work/ref.findi
     | sed 's/^/reference finding: /' || true
 
 # netlist copy
-if ! python3 tools/equiv/netlist_copy.py --remove-port "$EQUIV_SCAN_OUT" \
+if ! python3 tools/equiv/netlist_copy.py --remove-port "$EQUIV_SCAN_OUT" "${tie_args[@]}" \
         "$EQUIV_NETLIST" "$work/in/net.v" > "$work/copy.log" 2>&1; then
     cat "$work/copy.log"
     finish "netlist refused"
