@@ -24,7 +24,7 @@ $(ME_EQUIV_SYNTHESIS)/netlist.v: $(ME_NETLIST) tools/equiv/stages.tcl
 	$(call synthesis_stages,divot_me,$(ME_RTL),$(ME_SDC),,$(ME_SYNTH_LIB_FILES) $(ME_TILE_LIB),$(ME_NETLIST),$(ME_EQUIV_SYNTHESIS))
 
 me-equiv: $(ME_BUILD)/$(ME_EQUIV_STAGE).odb $(ME_EQUIV_SYNTHESIS)/netlist.v
-	$(call prove_netlist,divot_me,$(ME_RTL),$(ME_EQUIV_NETLIST),$(EQUIV_BUILD)/me,$(ME_SLOW_LIB_FILES) $(ME_TILE_LIB),clk hclk,,$(ME_EQUIV_SYNTHESIS)/stages)
+	$(call prove_netlist,divot_me,$(ME_RTL),$(ME_EQUIV_NETLIST),$(EQUIV_BUILD)/me,$(ME_SLOW_LIB_FILES) $(ME_TILE_LIB),clk hclk,,$(ME_EQUIV_SYNTHESIS)/stages,u_tile*/scan_in=8)
 
 # the proof must fail on the routed tile with its first XOR gate made an XNOR
 equiv-selftest: $(TILE_BUILD)/$(TILE_EQUIV_STAGE).odb
