@@ -25,6 +25,8 @@ CHECK_TILE_DEF ?= $(CHECK_TILE_BUILD)/6_route.def
 CHECK_ME_DEF ?= $(CHECK_ME_BUILD)/6_route.def
 CHECK_TILE_SCAN_DEF ?= $(CHECK_TILE_DEF)
 CHECK_ME_SCAN_DEF ?= $(CHECK_ME_DEF)
+# the reset synchronizers' flip-flops stay plain
+CHECK_ME_PLAIN_FLOPS ?= $(if $(ME_SCAN_PLAIN_CELLS),$(ME_SCAN_PLAIN_CELLS),u_core_reset.* u_fabric_reset.*)
 
 # flat timing reads each level's final netlist and extracted parasitics as the
 # sign-off runs leave them
@@ -87,15 +89,25 @@ $(CHECK_BUILD)/cells/asap7_cells.v: $(check_logic_models)
 	mv $@.tmp $@
 
 # $(call check_netlist,DEF,LEFS,NETLIST)
+# The simulator takes no instance named like a net, as the clock tree's and
+# the scan links' buffers are, so those instances get a suffix.
 check_netlist = CHECK_DEF=$(1) CHECK_LEF_FILES='$(2)' CHECK_NETLIST=$(3) \
-  openroad -no_splash -exit checks/write_netlist.tcl > $(3).log 2>&1 || { tail -n 20 $(3).log; exit 1; }
+  openroad -no_splash -exit checks/write_netlist.tcl > $(3).log 2>&1 || { tail -n 20 $(3).log; exit 1; }; \
+  awk 'FNR == NR { if ($$1 == "wire") { name = $$NF == ";" ? $$(NF - 1) : $$NF; sub(/;$$/, "", name); wire[name] = 1 } next } \
+  /^ [^ .]/ && ($$2 in wire) { at = index($$0, " " $$2 " ") + length($$2); $$0 = substr($$0, 1, at) "_cell" substr($$0, at + 1) } \
+  { print }' $(3) $(3) > $(3).tmp && mv $(3).tmp $(3)
 
-# $(call check_shift,FOLDER,TOP,CHAINS,NETLISTS)
+# $(call check_chains,FOLDER,TOP,CHAINS,NETLISTS,PLAIN)
+check_chains = python3 checks/scan_chains.py --netlist $(4) --top $(2) --chains $(3) \
+  --table $(1)/chains.svh --order $(1)/chains.txt --dut $(1)/dut.svh $(if $(5),--plain $(foreach flop,$(5),'$(flop)'))
+
+# $(call check_shift,FOLDER,TOP,CHAINS,NETLISTS,PLAIN)
+# Each generated C++ file is compiled on its own: the top's model, about
+# 290 MB of C++ in three units, ran the compiler out of memory.
 define check_shift
-	$(call check_run,$(1)/chains.log,python3 checks/scan_chains.py --netlist $(4) --top $(2) --chains $(3) \
-	  --table $(1)/chains.svh --order $(1)/chains.txt --dut $(1)/dut.svh)
-	verilator --binary --timing -j $(CHECK_THREADS) --x-initial unique --x-assign unique -Wno-fatal -Wno-lint \
-	  -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps -CFLAGS -O1 --top-module scan_shift_tb -I$(1) \
+	$(call check_run,$(1)/chains.log,$(call check_chains,$(1),$(2),$(3),$(4),$(5)))
+	verilator --binary --timing -j $(CHECK_THREADS) --output-groups 0 --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps -CFLAGS -O1 --top-module scan_shift_tb -I$(1) \
 	  -Mdir $(1)/model checks/scan_shift_tb.sv $(4) $(CHECK_BUILD)/cells/asap7_cells.v \
 	  checks/cells/asap7_sequential.v $(check_sram_model) > $(1)/build.log 2>&1 || { grep -m 20 %Error $(1)/build.log; exit 1; }
 	$(call check_run,$(1)/shift.log,$(1)/model/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1)
@@ -111,7 +123,7 @@ check-scan-me: $(CHECK_BUILD)/cells/asap7_cells.v
 	$(call check_netlist,$(CHECK_TILE_SCAN_DEF),$(CHECK_LEF_FILES),$(CHECK_BUILD)/scan_me/divot_tile.v)
 	$(call check_netlist,$(CHECK_ME_SCAN_DEF),$(CHECK_LEF_FILES) $(CHECK_TILE_LEF),$(CHECK_BUILD)/scan_me/divot_me.v)
 	$(call check_shift,$(CHECK_BUILD)/scan_me,divot_me,$(CHECK_ME_CHAINS),$(CHECK_BUILD)/scan_me/divot_me.v \
-	  $(CHECK_BUILD)/scan_me/divot_tile.v)
+	  $(CHECK_BUILD)/scan_me/divot_tile.v,$(CHECK_ME_PLAIN_FLOPS))
 
 # four-state reset on the RTL of each level, in the project's simulator
 # $(call check_files,LIST,SOURCES,TESTBENCH,PLUSARGS)
@@ -143,27 +155,60 @@ $(CHECK_BUILD)/liberty/%.lib: $(CHECK_PLATFORM)/lib/NLDM/%.lib
 	  { fall = 0; print } END { if (!mended) exit 1 }' $< > $@.tmp || { echo "FAIL liberty: no clock gate arc mended in $<"; exit 1; }
 	mv $@.tmp $@
 
-# $(call check_flat,MODE,CORNER,SDC,LIBS,ARRIVALS)
+# $(call check_flat,MODE,CORNER,SDC,LIBS,ARRIVALS,BLOCK_SPEF)
 check_flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC='$(3)' CHECK_LIB_FILES='$(call check_mended,$(4))' \
   CHECK_TOP=divot_me CHECK_TOP_NETLIST=$(CHECK_FLAT_ME_NETLIST) CHECK_TOP_SPEF=$(CHECK_FLAT_ME_SPEF)/$(2).spef \
-  CHECK_BLOCK=divot_tile CHECK_BLOCK_NETLIST=$(CHECK_FLAT_TILE_NETLIST) CHECK_BLOCK_SPEF=$(CHECK_FLAT_TILE_SPEF)/$(2).spef \
+  CHECK_BLOCK=divot_tile CHECK_BLOCK_NETLIST=$(CHECK_FLAT_TILE_NETLIST) \
+  CHECK_BLOCK_SPEF=$(if $(6),$(6),$(CHECK_FLAT_TILE_SPEF)/$(2).spef) \
   CHECK_REPORT=$(CHECK_BUILD)/flat/$(1)_$(2).rpt CHECK_ARRIVALS=$(5) DIVOT_REVISION=$(CHECK_REVISION) \
   sta -no_splash -exit checks/flat_timing.tcl
 
-check-flat-func-SS: $(call check_mended,$(CHECK_SS_LIB_FILES))
-	$(call check_run,$(CHECK_BUILD)/flat/func_SS.log,$(call check_flat,func,SS,$(CHECK_ME_FUNC_SDC),$(CHECK_SS_LIB_FILES),$(CHECK_BUILD)/flat/arrivals.tsv))
-check-flat-func-FF: $(call check_mended,$(CHECK_FF_LIB_FILES))
-	$(call check_run,$(CHECK_BUILD)/flat/func_FF.log,$(call check_flat,func,FF,$(CHECK_ME_FUNC_SDC),$(CHECK_FF_LIB_FILES)))
-check-flat-shift-SS: $(call check_mended,$(CHECK_SS_LIB_FILES))
-	$(call check_run,$(CHECK_BUILD)/flat/shift_SS.log,$(call check_flat,shift,SS,$(CHECK_ME_SHIFT_SDC),$(CHECK_SS_LIB_FILES)))
-check-flat-shift-FF: $(call check_mended,$(CHECK_FF_LIB_FILES))
-	$(call check_run,$(CHECK_BUILD)/flat/shift_FF.log,$(call check_flat,shift,FF,$(CHECK_ME_SHIFT_SDC),$(CHECK_FF_LIB_FILES)))
+# Each session keeps its log and exit status, and the check-flat targets
+# judge them afterwards. The functional slow-corner session also writes the
+# clock arrivals, which check-clock must read even while that session fails
+# on slack.
+# $(call flat_session,MODE,CORNER,SDC,LIBS,ARRIVALS)
+define flat_session
+	mkdir -p $(CHECK_BUILD)/flat
+	rm -f $(CHECK_BUILD)/flat/$(1)_$(2).log $(CHECK_BUILD)/flat/$(1)_$(2).status $(5)
+	( $(call check_flat,$(1),$(2),$(3),$(4),$(5)) ) > $(CHECK_BUILD)/flat/$(1)_$(2).log 2>&1; \
+	  echo $$? > $(CHECK_BUILD)/flat/$(1)_$(2).status
+endef
+
+# $(call flat_verdict,MODE,CORNER)
+define flat_verdict
+	grep -sE '^(FIGURE|PASS|FAIL|without)' $(CHECK_BUILD)/flat/$(1)_$(2).log; \
+	  [ "$$(cat $(CHECK_BUILD)/flat/$(1)_$(2).status 2> /dev/null)" = 0 ] \
+	  && grep -qE '^PASS' $(CHECK_BUILD)/flat/$(1)_$(2).log && ! grep -qE '^FAIL' $(CHECK_BUILD)/flat/$(1)_$(2).log \
+	  || { grep -qsE '^FAIL' $(CHECK_BUILD)/flat/$(1)_$(2).log \
+	  || echo "FAIL flat $(1) $(2): no verdict in $(CHECK_BUILD)/flat/$(1)_$(2).log"; exit 1; }
+endef
+
+flat_sessions := flat-session-func-SS flat-session-func-FF flat-session-shift-SS flat-session-shift-FF
+.PHONY: $(flat_sessions)
+flat-session-func-SS: $(call check_mended,$(CHECK_SS_LIB_FILES))
+	$(call flat_session,func,SS,$(CHECK_ME_FUNC_SDC),$(CHECK_SS_LIB_FILES),$(CHECK_BUILD)/flat/arrivals.tsv)
+flat-session-func-FF: $(call check_mended,$(CHECK_FF_LIB_FILES))
+	$(call flat_session,func,FF,$(CHECK_ME_FUNC_SDC),$(CHECK_FF_LIB_FILES))
+flat-session-shift-SS: $(call check_mended,$(CHECK_SS_LIB_FILES))
+	$(call flat_session,shift,SS,$(CHECK_ME_SHIFT_SDC),$(CHECK_SS_LIB_FILES))
+flat-session-shift-FF: $(call check_mended,$(CHECK_FF_LIB_FILES))
+	$(call flat_session,shift,FF,$(CHECK_ME_SHIFT_SDC),$(CHECK_FF_LIB_FILES))
+
 .PHONY: check-flat-func-SS check-flat-func-FF check-flat-shift-SS check-flat-shift-FF
+check-flat-func-SS: flat-session-func-SS
+	$(call flat_verdict,func,SS)
+check-flat-func-FF: flat-session-func-FF
+	$(call flat_verdict,func,FF)
+check-flat-shift-SS: flat-session-shift-SS
+	$(call flat_verdict,shift,SS)
+check-flat-shift-FF: flat-session-shift-FF
+	$(call flat_verdict,shift,FF)
 check-flat: check-flat-func-SS check-flat-func-FF check-flat-shift-SS check-flat-shift-FF
 
 # skew and insertion delay across the hierarchy, from the functional
 # slow-corner session of the flat timing
-check-clock: check-flat-func-SS
+check-clock: flat-session-func-SS
 	$(call check_run,$(CHECK_BUILD)/clock/clock.log,python3 checks/clock_spread.py \
 	  --arrivals $(CHECK_BUILD)/flat/arrivals.tsv --skew $(CHECK_SKEW_PS) --insertion $(CHECK_INSERTION_PS))
 
@@ -178,16 +223,32 @@ define check_must_fail
 	echo "PASS selftest $(basename $(notdir $(1))): the check failed as it must"
 endef
 
-# $(call check_break_pin,CHAIN,POSITION,PIN,FOLDER) ties one pin of one chain flip-flop low
-check_break_pin = awk -v chain=$(1) -v position=$(2) -v pin=$(3) -v low="1'b0" \
-  'FNR == NR { if ($$1 == chain && $$2 == position) name = $$3; next } \
+# $(call check_break_pin,CHAIN,POSITION,PIN,FOLDER,SOURCE,NETLIST,MODULE) ties one pin low of a chain's
+# flip-flop, counted among those of MODULE (all if empty), in a copy of SOURCE/NETLIST.v in FOLDER
+check_break_pin = awk -v chain=$(1) -v position=$(2) -v pin=$(3) -v module=$(7) -v low="1'b0" \
+  'FNR == NR { if ($$1 == chain && (module == "" || $$4 == module) && count++ == position) name = $$3; next } \
   name != "" && (index($$0, " \\" name " ") || index($$0, " " name " (")) { inside = 1 } \
   inside && sub("\\." pin "\\([^)]*\\)", "." pin "(" low ")") { inside = 0; broken = 1 } \
-  { print } END { if (!broken) exit 1 }' $(CHECK_BUILD)/scan_tile/chains.txt $(CHECK_BUILD)/scan_tile/divot_tile.v \
-  > $(4)/divot_tile.v
+  { print } END { if (!broken) exit 1 }' $(5)/chains.txt $(5)/$(6).v > $(4)/$(6).v
 
-.PHONY: selftest-slvt selftest-utilization selftest-scan selftest-reset selftest-flat selftest-clock
-check-selftest: selftest-slvt selftest-utilization selftest-scan selftest-reset selftest-flat selftest-clock
+# $(call check_cross_feed,TARGET,SOURCE,FOLDER,FROM,NETLIST,MODULE) feeds the data input of chain
+# TARGET's last flip-flop from the output of chain SOURCE's first, both of MODULE, in a copy of
+# FROM/NETLIST.v in FOLDER
+check_cross_feed = awk -v target=$(1) -v source=$(2) -v module=$(6) \
+  'function declares(line, name) { return name != "" && (index(line, " \\" name " ") || index(line, " " name " (")) } \
+  FNR == 1 { file++ } \
+  file == 1 { if ($$4 == module && $$1 == target) last = $$3; if ($$4 == module && $$1 == source && first == "") first = $$3; next } \
+  file == 2 { if (declares($$0, first)) inside = 1; \
+    if (inside && (at = index($$0, ".QN("))) { rest = substr($$0, at + 4); net = substr(rest, 1, index(rest, ")") - 1); inside = 0 } \
+    next } \
+  declares($$0, last) { inside = 1 } \
+  inside && net != "" && (at = index($$0, ".D(")) { rest = substr($$0, at + 3); \
+    $$0 = substr($$0, 1, at + 2) net substr(rest, index(rest, ")")); inside = 0; fed = 1 } \
+  { print } END { if (!fed) exit 1 }' $(4)/chains.txt $(4)/$(5).v $(4)/$(5).v > $(3)/$(5).v
+
+.PHONY: selftest-slvt selftest-utilization selftest-scan selftest-scan-me selftest-reset selftest-flat selftest-clock
+check-selftest: selftest-slvt selftest-utilization selftest-scan selftest-scan-me selftest-reset selftest-flat \
+  selftest-clock
 
 selftest-slvt:
 	mkdir -p $(selftest)
@@ -210,11 +271,11 @@ selftest-utilization:
 # a chain cut at its hundredth flip-flop, and a flip-flop that never shifts
 selftest-scan: check-scan-tile
 	mkdir -p $(selftest)/scan_cut $(selftest)/scan_stuck
-	$(call check_break_pin,0,100,SI,$(selftest)/scan_cut)
+	$(call check_break_pin,0,100,SI,$(selftest)/scan_cut,$(CHECK_BUILD)/scan_tile,divot_tile)
 	$(call check_must_fail,$(selftest)/scan_cut.log,FAIL scan chains,python3 checks/scan_chains.py \
 	  --netlist $(selftest)/scan_cut/divot_tile.v --top divot_tile --chains $(CHECK_TILE_CHAINS) \
 	  --table $(selftest)/scan_cut/chains.svh --order $(selftest)/scan_cut/chains.txt --dut $(selftest)/scan_cut/dut.svh)
-	$(call check_break_pin,3,500,SE,$(selftest)/scan_stuck)
+	$(call check_break_pin,3,500,SE,$(selftest)/scan_stuck,$(CHECK_BUILD)/scan_tile,divot_tile)
 	$(call check_must_fail,$(selftest)/scan_stuck.log,FAIL scan shift: 1 of,\
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-tile-netlist \
 	  CHECK_SCAN_FOLDER=$(selftest)/scan_stuck)
@@ -223,19 +284,48 @@ selftest-scan: check-scan-tile
 check-scan-tile-netlist: $(CHECK_BUILD)/cells/asap7_cells.v
 	$(call check_shift,$(CHECK_SCAN_FOLDER),divot_tile,$(CHECK_TILE_CHAINS),$(CHECK_SCAN_FOLDER)/divot_tile.v)
 
+# At the top: a chain cut at the spine's hundredth flip-flop of chain 3, the
+# fabric chain's last flip-flop fed from the core clock's first chain, and a
+# spine flip-flop of chain 5 that never shifts
+selftest_me = $(selftest)/scan_me
+selftest-scan-me: check-scan-me
+	mkdir -p $(selftest_me)/cut $(selftest_me)/cross $(selftest_me)/stuck
+	$(call check_break_pin,3,100,SI,$(selftest_me)/cut,$(CHECK_BUILD)/scan_me,divot_me,divot_me)
+	$(call check_must_fail,$(selftest_me)/cut.log,FAIL scan chains,$(call check_chains,$(selftest_me)/cut,divot_me,\
+	  $(CHECK_ME_CHAINS),$(selftest_me)/cut/divot_me.v $(CHECK_BUILD)/scan_me/divot_tile.v,$(CHECK_ME_PLAIN_FLOPS)))
+	$(call check_cross_feed,16,0,$(selftest_me)/cross,$(CHECK_BUILD)/scan_me,divot_me,divot_me)
+	$(call check_must_fail,$(selftest_me)/cross.log,which captures from clk,$(call check_chains,$(selftest_me)/cross,\
+	  divot_me,$(CHECK_ME_CHAINS),$(selftest_me)/cross/divot_me.v $(CHECK_BUILD)/scan_me/divot_tile.v,$(CHECK_ME_PLAIN_FLOPS)))
+	$(call check_break_pin,5,200,SE,$(selftest_me)/stuck,$(CHECK_BUILD)/scan_me,divot_me,divot_me)
+	cp $(CHECK_BUILD)/scan_me/divot_tile.v $(selftest_me)/stuck/
+	$(call check_must_fail,$(selftest_me)/stuck.log,FAIL scan shift: 1 of,\
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-me-netlist \
+	  CHECK_SCAN_FOLDER=$(selftest_me)/stuck)
+
+check-scan-me-netlist: $(CHECK_BUILD)/cells/asap7_cells.v
+	$(call check_shift,$(CHECK_SCAN_FOLDER),divot_me,$(CHECK_ME_CHAINS),$(CHECK_SCAN_FOLDER)/divot_me.v \
+	  $(CHECK_SCAN_FOLDER)/divot_tile.v,$(CHECK_ME_PLAIN_FLOPS))
+
 # the tile held out of reset
 selftest-reset:
 	$(call check_files,$(selftest)/reset_tile.f,$(CHECK_TILE_RTL),checks/reset_tile_tb.sv,+reset_cycles=0)
 	$(call check_must_fail,$(selftest)/reset_tile.log,FAIL reset divot_tile,\
 	  $(call simulate,$(selftest)/reset_tile.f,reset_tile_tb,1,$(selftest)/reset_tile.sim))
 
-# the core clock at 150 ps
+# the core clock at 150 ps, and the tile's parasitics without one of its
+# inner loaded nets
 selftest-flat: $(call check_mended,$(CHECK_SS_LIB_FILES))
 	mkdir -p $(selftest)
 	sed 's/^set core_period .*/set core_period 150/' $(CHECK_ME_FUNC_SDC) > $(selftest)/fast_clock.sdc
 	grep -q '^set core_period 150' $(selftest)/fast_clock.sdc
+	awk '/^\*D_NET/ { block = $$0 "\n"; inside = 1; next } \
+	  inside { block = block $$0 "\n"; if ($$0 !~ /^\*END/) next; inside = 0; \
+	    if (!dropped && block !~ /\n\*P / && block ~ /\n\*I [^ ]+ I /) { dropped = 1; next } printf "%s", block; next } \
+	  { print } END { if (!dropped) exit 1 }' $(CHECK_FLAT_TILE_SPEF)/SS.spef > $(selftest)/tile_dropped_net.spef
 	$(call check_must_fail,$(selftest)/flat_fast_clock.log,FAIL flat func SS: setup slack,\
-	  $(call check_flat,func,SS,$(selftest)/fast_clock.sdc,$(CHECK_SS_LIB_FILES)))
+	  $(call check_flat,func,SS,$(selftest)/fast_clock.sdc,$(CHECK_SS_LIB_FILES),,$(selftest)/tile_dropped_net.spef))
+	grep -E '^FAIL flat func SS: [0-9]+ loaded nets without parasitics' $(selftest)/flat_fast_clock.log \
+	  || { echo "FAIL selftest: flat_fast_clock.log did not count the dropped net"; exit 1; }
 
 # one core-clock register clocked 200 ps late
 selftest-clock:

@@ -12,6 +12,12 @@ foreach variable {CHECK_LIB_FILES CHECK_TOP CHECK_TOP_NETLIST CHECK_TOP_SPEF CHE
         stop "$variable is not set"
     }
 }
+
+# a session that stops early must not leave the last run's arrivals behind
+if {[info exists ::env(CHECK_ARRIVALS)] && $::env(CHECK_ARRIVALS) ne ""} {
+    file delete $::env(CHECK_ARRIVALS)
+}
+
 foreach file [concat $::env(CHECK_LIB_FILES) $::env(CHECK_TOP_NETLIST) $::env(CHECK_TOP_SPEF) \
                   $::env(CHECK_BLOCK_NETLIST) $::env(CHECK_BLOCK_SPEF) $::env(CHECK_SDC)] {
     if {![file isfile $file]} {
@@ -37,6 +43,7 @@ foreach cell [get_cells *] {
 if {[llength $blocks] == 0} {
     stop "$::env(CHECK_TOP) holds no $::env(CHECK_BLOCK)"
 }
+puts "FIGURE flat_blocks_$::env(CHECK_MODE)_$::env(CHECK_CORNER) [llength $blocks]"
 
 # the top's parasitics, then each copy of the block's own under its instance
 proc read_parasitics {file args} {
@@ -59,13 +66,45 @@ foreach sdc $::env(CHECK_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-# every driven net must have its wires
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+# Every loaded net must have its wires. The extraction leaves out nets that
+# reach no load (an adder's unused carry or sum, an input port that nothing
+# reads), so a driver without parasitics counts only where its net, followed
+# across the tile boundary, has a load. A driver that cannot be found counts.
+proc loaded {driver} {
+    set pin [sta::find_pin $driver]
+    if {$pin eq "" || $pin eq "NULL"} {
+        return 1
+    }
+    set pins [$pin connected_pin_iterator]
+    set found 0
+    while {!$found && [$pins has_next]} {
+        set found [[$pins next] is_load]
+    }
+    $pins finish
+    return $found
+}
+
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found \d+ unannotated drivers} $annotation] ||
+    ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
     stop "cannot read the parasitic annotation report"
 }
-puts "FIGURE flat_unannotated_nets_$::env(CHECK_MODE)_$::env(CHECK_CORNER) [expr {$unannotated + $partial}]"
+set missing {}
+set unloaded 0
+foreach line [split $annotation \n] {
+    set driver [string trim $line]
+    if {$driver eq "" || [string match "Found *" $driver]} continue
+    if {[loaded $driver]} {
+        lappend missing $driver
+    } else {
+        incr unloaded
+    }
+}
+puts "FIGURE flat_unannotated_nets_$::env(CHECK_MODE)_$::env(CHECK_CORNER) [llength $missing]"
+puts "FIGURE flat_unloaded_nets_$::env(CHECK_MODE)_$::env(CHECK_CORNER) $unloaded"
+foreach driver [lrange $missing 0 9] {
+    puts "without parasitics: $driver"
+}
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -78,12 +117,21 @@ foreach {figure value} [list setup_slack_ps $setup hold_slack_ps $hold setup_tns
     puts [format "FIGURE flat_%s_%s_%s %.1f" $figure $::env(CHECK_MODE) $::env(CHECK_CORNER) $value]
 }
 
+# worst endpoint of each check, for the verdict
+proc worst_endpoint {delay} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        return "no path"
+    }
+    return [get_full_name [get_property [lindex $paths 0] endpoint]]
+}
+
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(CHECK_REPORT)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(CHECK_REPORT)
 
 # arrival of the clock at every register and SRAM, for the tree check
 if {[info exists ::env(CHECK_ARRIVALS)] && $::env(CHECK_ARRIVALS) ne ""} {
-    set arrivals [open $::env(CHECK_ARRIVALS) w]
+    set arrivals [open $::env(CHECK_ARRIVALS).tmp w]
     puts $arrivals "pin\tclock\tarrival_ps"
     foreach pin [all_registers -clock_pins] {
         set clocks [get_property $pin clocks]
@@ -95,17 +143,18 @@ if {[info exists ::env(CHECK_ARRIVALS)] && $::env(CHECK_ARRIVALS) ne ""} {
             [get_property $pin arrival_max_rise]]
     }
     close $arrivals
+    file rename -force $::env(CHECK_ARRIVALS).tmp $::env(CHECK_ARRIVALS)
 }
 
 set problems {}
-if {$unannotated + $partial > 0} {
-    lappend problems "[expr {$unannotated + $partial}] nets without parasitics"
+if {[llength $missing] > 0} {
+    lappend problems "[llength $missing] loaded nets without parasitics"
 }
 if {$setup < 0} {
-    lappend problems [format "setup slack %.1f ps" $setup]
+    lappend problems [format "setup slack %.1f ps at %s" $setup [worst_endpoint max]]
 }
 if {$hold < 0} {
-    lappend problems [format "hold slack %.1f ps" $hold]
+    lappend problems [format "hold slack %.1f ps at %s" $hold [worst_endpoint min]]
 }
 foreach problem $problems {
     puts "FAIL $name: $problem"

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import sys
 from collections import deque
@@ -12,6 +13,7 @@ parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--table", required=True, help="chain lengths and inversions for the testbench")
 parser.add_argument("--order", required=True, help="every chain's flip-flops, scan input first")
 parser.add_argument("--dut", required=True, help="the testbench's instance of the top")
+parser.add_argument("--plain", nargs="*", default=[], help="flip-flops that stay plain, by name pattern")
 options = parser.parse_args()
 
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -19,6 +21,7 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 FLOP = re.compile(r"^(SDFH|DFF)\w*_ASAP7_75t_\w+$")
+OUTPUTS = ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
 
 
 class Module:
@@ -100,7 +103,7 @@ def connect(modules):
                     direction, width = block.ports[pin]
                     names = port_bits(pin, width)
                 else:
-                    direction = "output" if pin in ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L") else "input"
+                    direction = "output" if pin in OUTPUTS else "input"
                     names = [pin] if len(nets) == 1 else [f"{pin}[{len(nets) - 1 - index}]" for index in range(len(nets))]
                 if len(names) != len(nets):
                     raise CheckError(f"{module.name}: {instance}.{pin} has {len(nets)} bits for {len(names)}")
@@ -185,36 +188,100 @@ def clock_root(modules, module, net, path=()):
     return None
 
 
+block_clock_ports = {}
+
+
+def block_clocks(modules, block):
+    """The input ports of a block that clock its flip-flops."""
+    known = block_clock_ports
+    if block.name not in known:
+        ports = set()
+        for cell, instance, pins in block.instances:
+            if FLOP.match(cell):
+                ports.add(clock_root(modules, block, pin_net(modules, block, instance, "CLK")))
+            elif cell in modules:
+                for port in block_clocks(modules, modules[cell]):
+                    ports.add(clock_root(modules, block, pin_net(modules, block, instance, port)))
+        known[block.name] = ports - {None}
+    return known[block.name]
+
+
+def data_clocks(modules, module, instance):
+    """The clock inputs of a module whose registers feed a flip-flop's data input through logic."""
+    start = pin_net(modules, module, instance, "D")
+    seen = {start}
+    queue = [start]
+    clocks = set()
+    while queue:
+        driver = module.drivers.get(queue.pop())
+        if driver is None:
+            continue
+        cell, source, bit = driver
+        if cell in modules:
+            for port in block_clocks(modules, modules[cell]):
+                clocks.add(clock_root(modules, module, pin_net(modules, module, source, port)))
+        elif FLOP.match(cell):
+            clocks.add(clock_root(modules, module, pin_net(modules, module, source, "CLK")))
+        elif not CLOCK_GATE.match(cell):
+            for pin, net in instance_pins(module, source)[1].items():
+                if pin in OUTPUTS:
+                    continue
+                for wire in expand(net):
+                    wire = module.alias.get(wire, wire)
+                    if wire not in seen:
+                        seen.add(wire)
+                        queue.append(wire)
+    return clocks - {None}
+
+
+def foreign_clocks(modules, module, instance, path):
+    """The top's clocks, other than its own, of the registers that feed a flip-flop's data."""
+    own = clock_root(modules, module, pin_net(modules, module, instance, "CLK"), path)
+    roots = {clock_root(modules, module, clock, path) for clock in data_clocks(modules, module, instance)}
+    return sorted(str(root) for root in roots - {own})
+
+
 def trace(modules, module, start, path=()):
-    """Follows one chain from a net to an output port: its flip-flops in order, their clock roots and inversions."""
+    """Follows one chain from a net to an output port: its flip-flops in order with their modules, their
+    clock roots, inversions, and the flip-flops before a port or a block that capture from another clock."""
     flops = []
     roots = set()
     inversions = 0
+    crossing = []
+    prefix = "".join(f"{instance}." for _, instance in path)
+    last = None
     net = start
     while True:
         links = next_links(modules, module, net)
         if len(links) != 1:
-            where = f"{module.name}, after {flops[-1] if flops else start}"
+            where = f"{module.name}, after {flops[-1][0] if flops else start}"
             raise CheckError(f"{where}: {len(links)} next stops ({', '.join(str(link[1]) for link in links[:4])})")
         kind, target, flips = links[0]
         inversions += flips
+        if kind != "flop" and last is not None:
+            foreign = foreign_clocks(modules, module, last, path)
+            if foreign:
+                crossing.append((prefix + last, foreign))
         if kind == "port":
-            return target, flops, roots, inversions
+            return target, flops, roots, inversions, crossing
         if kind == "flop":
-            prefix = "".join(f"{instance}." for _, instance in path)
-            flops.append(prefix + target)
+            flops.append((prefix + target, module.name))
             roots.add(clock_root(modules, module, pin_net(modules, module, target, "CLK"), path))
             inversions += 1
+            last = target
             net = pin_net(modules, module, target, "QN")
             if len(flops) > 200000:
                 raise CheckError(f"{module.name}: the chain from {start} loops")
         else:
             cell, instance, bit = target
             block = modules[cell]
-            end, inner, inner_roots, inner_inversions = trace(modules, block, bit, path + ((module, instance),))
+            end, inner, inner_roots, inner_inversions, inner_crossing = trace(
+                modules, block, bit, path + ((module, instance),))
             flops.extend(inner)
             roots |= inner_roots
             inversions += inner_inversions
+            crossing.extend(inner_crossing)
+            last = None
             net = pin_net(modules, module, instance, end)
 
 
@@ -229,8 +296,9 @@ try:
         raise CheckError(f"{options.top} has {width} scan inputs, {options.chains} chains expected")
 
     chains = []
+    crossing = []
     for chain in range(options.chains):
-        end, flops, roots, inversions = trace(modules, top, f"scan_in[{chain}]")
+        end, flops, roots, inversions, ends = trace(modules, top, f"scan_in[{chain}]")
         if end != f"scan_out[{chain}]":
             raise CheckError(f"chain {chain} starts at scan_in[{chain}] and ends at {end}")
         if not flops:
@@ -238,6 +306,7 @@ try:
         if None in roots or len(roots) != 1:
             raise CheckError(f"chain {chain} is clocked from {sorted(str(root) for root in roots)}, not one clock port")
         chains.append((flops, roots.pop(), inversions % 2))
+        crossing.extend((chain, flop, foreign) for flop, foreign in ends)
 except CheckError as error:
     fail("scan chains", error)
 
@@ -252,7 +321,7 @@ def all_flops(module, prefix=""):
 
 chained = {}
 for chain, (flops, root, inversion) in enumerate(chains):
-    for flop in flops:
+    for flop, _ in flops:
         chained.setdefault(flop, []).append(chain)
 problems = []
 plain = []
@@ -267,20 +336,33 @@ if unchained:
     problems.append(f"{len(unchained)} scan flip-flops on no chain, such as {unchained[0]}")
 if twice:
     problems.append(f"{len(twice)} flip-flops on two chains, such as {twice[0]}")
+stray = [flop for flop in plain if not any(fnmatch.fnmatchcase(flop, pattern) for pattern in options.plain)]
+if stray:
+    problems.append(f"{len(stray)} plain flip-flops, such as {stray[0]}")
+for pattern in options.plain:
+    if not any(fnmatch.fnmatchcase(flop, pattern) for flop in plain):
+        problems.append(f"no plain flip-flop matches {pattern}")
+for chain, flop, foreign in crossing:
+    problems.append(f"chain {chain} passes on to a port or block from {flop}, which captures from {', '.join(foreign)}")
 
 lengths = [len(flops) for flops, root, inversion in chains]
 figure("scan_chains", len(chains))
 figure("scan_flops", sum(lengths))
 figure("scan_plain_flops", len(plain))
+figure("scan_ends_from_other_clock", len(crossing))
 figure("scan_chain_shortest", min(lengths))
 figure("scan_chain_longest", max(lengths))
 for chain, (flops, root, inversion) in enumerate(chains):
-    print(f"chain {chain}: {len(flops)} flip-flops on {root}, {'inverting' if inversion else 'not inverting'}")
+    levels = {}
+    for _, module in flops:
+        levels[module] = levels.get(module, 0) + 1
+    split = ", ".join(f"{count} in {module}" for module, count in levels.items())
+    print(f"chain {chain}: {len(flops)} flip-flops ({split}) on {root}, {'inverting' if inversion else 'not inverting'}")
 
 with open(options.order, "w") as order:
     for chain, (flops, root, inversion) in enumerate(chains):
-        for position, flop in enumerate(flops):
-            order.write(f"{chain} {position} {flop}\n")
+        for position, (flop, module) in enumerate(flops):
+            order.write(f"{chain} {position} {flop} {module}\n")
 with open(options.table, "w") as table:
     table.write(f"localparam int CHAINS = {len(chains)};\n")
     table.write(f"localparam int LONGEST = {max(lengths)};\n")

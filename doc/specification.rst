@@ -851,6 +851,43 @@ The spine's logic is placed in regions along its length, where W is the block wi
    * - result queue
      - W - 20 um to W
 
+Outline at RTL freeze
+---------------------
+
+The RTL of commit 3898f48 is frozen. The outlines were checked against its measured areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Measured
+     - Tile
+     - Spine
+   * - synthesized cells
+     - 33,915
+     - 38,176
+   * - synthesized cell area, SRAMs apart
+     - 5,323.8 um2
+     - 5,640.8 um2
+   * - SRAMs
+     - 5,618.0 um2
+     - none
+   * - placed cell area, scan and repairs included, SRAMs apart
+     - 6,495 um2
+     - 9,245 um2
+   * - routed area, cells with taps and SRAMs
+     - 12,781.3 um2
+     - 10,113 um2
+   * - core
+     - 21,142.2 um2
+     - the spine's rows, 70,598 um2
+
+At 62% the routed tile needs a core of 20,615 um2. Sized by the rule under Tile outline, with
+the measured growth of the cell area from synthesis to routing (34.5%, of which scan, the clock tree
+and hold repair take most), the tile is 172.8 x 123.1 um, whose 21,142 um2 of core the routed tile
+fills to 60.45%, within two points of the target. The block built from that tile by the rule under
+Block outline is 722.3 x 346.1 um.
+
 Pins
 ----
 
@@ -1175,7 +1212,11 @@ these fixes are checked only by the models. The table gives the test that each c
        tile's bursts must come in pair order.
 
 The third case needs a jump of the block position that the raster order of Divot-ME interface,
-Current block, does not produce, so its bench test drives the port outside that order.
+Current block, does not produce, so its bench test drives the port outside that order. Outside that
+order a restart of the claim cursor can also strand pairs that it claimed ahead of the restart slot
+and no tile has issued, and the block stream then stops. This was found with the bench and is not
+fixed. No proof covers raster order here; the bench's runs, all in raster order but the jump of the
+rowdone run, never reached that state.
 
 Decisions
 ---------
