@@ -21,9 +21,10 @@ landing_3                      divot_tile  GDS, sign-off   +19.2     0          
 landing_3                      divot_me    GDS             -347.0    -833,708    +0.8      17           0            --
 top_route_3, crosstalk off     divot_me    GDS             +1.0      0           +14.0     19           0            --
 top_route_3, final             divot_me    GDS             +3.6      0           +5.2      19           0            179,541
+top_signoff_1                  divot_me    GDS, sign-off   +18.0     0           +6.2      19           0            180,314
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
-Slack of tile_signoff_2 is the sign-off command's; the other rows give the
+Slack of tile_signoff_2 and top_signoff_1 is the sign-off command's; the other rows give the
 flow's own extracted or estimated timing. tile_route_1's sign-off run read
 +65.6 ps setup and +12.3 ps hold.
 
