@@ -63,6 +63,11 @@ export ME_SPINE ?= 100
 # net that the repairs may not touch gets a buffer of its own
 export ME_SCAN_PLAIN_CELLS ?= u_core_reset.* u_fabric_reset.*
 export ME_SCAN_LINK_BUFFER ?= BUFx2_ASAP7_75t_R
+# scan enable tree: leaves of at most 24 pins within 40 um (half perimeter)
+export ME_SCAN_ENABLE_GROUP ?= 24
+export ME_SCAN_ENABLE_SPAN ?= 40
+export ME_SCAN_ENABLE_LEAF_BUFFER ?= BUFx4f_ASAP7_75t_R
+export ME_SCAN_ENABLE_BUFFER ?= BUFx8_ASAP7_75t_R
 
 # placement settings: the cells that each fence holds, by instance name
 export ME_INPUT_CELLS ?= u_input.*
@@ -171,7 +176,7 @@ $(ME_BUILD)/3_pins.odb: $(ME_BUILD)/2_grid.odb flow/me/3_pins.tcl flow/me/load.t
 	$(call pnr_stage,me,3_pins,$(ME_BUILD))
 
 $(ME_BUILD)/4_place.odb: $(ME_BUILD)/3_pins.odb flow/me/4_place.tcl flow/me/load.tcl \
-  flow/me/scan_swap.tcl flow/me/scan_stitch.tcl $(FLOW_HOOKS)/net_layers.tcl
+  flow/me/scan_swap.tcl flow/me/scan_stitch.tcl flow/me/scan_enable_tree.tcl $(FLOW_HOOKS)/net_layers.tcl
 	$(call pnr_stage,me,4_place,$(ME_BUILD))
 
 # placed timing at the slow corner, with the port budgets of rev A and of

@@ -191,6 +191,7 @@ set layer_range $::env(ME_THROUGH_LAYERS)
 source $::env(FLOW_HOOKS)/net_layers.tcl
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # a buffer at every port that switches, which the repairs keep
 buffer_ports -inputs -outputs

@@ -1,3 +1,6 @@
+# the scan enable is held from the placement's repairs until its tree is built
+[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 0
+
 proc term_point {term} {
     set box [$term getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

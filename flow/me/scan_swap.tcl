@@ -55,4 +55,8 @@ foreach pattern $plain_patterns {
         error "scan: no plain flip-flop matches $pattern"
     }
 }
+# the scan enable gets its own tree once the chains are stitched, so the
+# placement's repairs leave it alone until then
+$scan_enable setDoNotTouch 1
+
 puts "scan: $swapped flip-flops swapped for scan flops, [llength $plain] kept plain: [lsort $plain]"
