@@ -58,6 +58,8 @@ export ME_TILE_FAST_LIB ?= build/tile/views/divot_tile_FF.lib
 # floorplan settings, in um
 export ME_CHANNEL ?= 10
 export ME_SPINE ?= 100
+# band of the die's middle with M5 straps at half the pitch
+export ME_GRID_DENSE_WIDTH ?= 60
 
 # scan: the reset synchronizers stay plain flip-flops, and a scan link into a
 # net that the repairs may not touch gets a buffer of its own

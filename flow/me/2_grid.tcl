@@ -14,6 +14,18 @@ add_pdn_stripe -grid spine -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -extend_to_boundary
+
+# The clock root, the trunk's buffers and the hub's broadcast registers stand
+# in the die's middle and draw several times the spine's average current
+# there. Most of the drop was in the single-cut M2 to M5 via stacks, so M5
+# straps at half the pitch over that band halve the current of each stack.
+set strap_pitch 5.4
+set dense_width $::env(ME_GRID_DENSE_WIDTH)
+set die_middle [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
+set first [expr {floor(($die_middle - $dense_width / 2.0 - 3.0) / $strap_pitch)}]
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset [expr {3.0 + $first * $strap_pitch}] -number_of_straps [expr {int(ceil($dense_width / $strap_pitch)) + 1}]
+
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M6}
