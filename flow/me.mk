@@ -128,6 +128,8 @@ export ME_CLOCK_SKEW ?= 40
 export ME_CLOCK_SLEW ?= 75
 export ME_TRUNK_LAYERS ?= M6-M7
 export ME_TILE_INSERTION ?= 250
+# delay buffers on the through-bus stages' clock gates, gate and count
+export ME_THROUGH_GATE_DELAYS ?= u_through_west.u_data_gate.u_icg 1 u_through_east.u_data_gate.u_icg 3
 export ME_HOLD_MARGIN ?= 5
 
 # routing settings

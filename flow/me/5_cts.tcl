@@ -283,6 +283,31 @@ while 1 {
 }
 puts "$delays delay buffers at the root"
 
+# The through-bus stages' clock gates take their clock a subtree ahead of the
+# 512 registers that each gates. The second stage's gate is enabled by the
+# valid bit from the first stage, 450 um away, and missed setup by 11 ps on
+# a routed top; the first stage's registers capture the input ports early.
+# Delay buffers on each gate's clock input move the gate and its registers
+# later, which the paths out of each stage can spare.
+foreach {gate count} $::env(ME_THROUGH_GATE_DELAYS) {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+        error "no clock gate $gate"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set index 0} {$index < $count} {incr index} {
+        set input [$inst findITerm CLK]
+        set feed [$input getNet]
+        $input disconnect
+        $input connect [clock_buffer [string map {. _} $gate]_delay_$index $::env(ME_CLOCK_DELAY_BUFFER) \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $feed]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew -corner slow -include_internal_latency > $reports/cts_clock.rpt
 report_clock_latency -corner slow -include_internal_latency >> $reports/cts_clock.rpt
 report_clock_skew -corner fast -include_internal_latency >> $reports/cts_clock.rpt
