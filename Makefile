@@ -39,8 +39,15 @@ early-tile: $(TILE_BUILD)/4_place.def
 early-me: $(ME_BUILD)/4_place.def
 	signoff run signoff/divot_me.toml --early $< --out $(SIGNOFF_OUT)/early_me
 
-# whole sign-off, the tile first since the top reads its run
-signoff: signoff-tile signoff-me
+# whole sign-off, the tile first since the top reads its run, then the
+# project's own checks, which read both runs; every step runs, and make fails
+# at the end if one failed
+signoff: tile-gds tile-views me
+	status=0; \
+	signoff run signoff/divot_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/divot_tile || status=1; \
+	signoff run signoff/divot_me.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/divot_me || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 signoff-tile: tile-gds tile-views
 	signoff run signoff/divot_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/divot_tile
