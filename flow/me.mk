@@ -211,7 +211,7 @@ $(ME_BUILD)/6_1_groute.odb: $(ME_BUILD)/5_cts.odb flow/me/6_1_groute.tcl flow/me
 
 # detailed route, fill, routed timing on extracted wires
 $(ME_BUILD)/6_route.odb: $(ME_BUILD)/6_1_groute.odb flow/me/6_route.tcl flow/me/load.tcl \
-  $(FLOW_HOOKS)/net_layers.tcl $(FLOW_HOOKS)/routed.tcl
+  $(FLOW_HOOKS)/net_layers.tcl $(FLOW_HOOKS)/routed.tcl $(FLOW_HOOKS)/scan_enable_routed.tcl
 	mkdir -p $(ME_BUILD)/reports
 	$(call pnr_stage,me,6_route,$(ME_BUILD))
 

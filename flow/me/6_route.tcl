@@ -19,6 +19,10 @@ set hold_margin $::env(ME_HOLD_MARGIN)
 set rcx_rules $::env(ME_RCX_RULES)
 source $::env(FLOW_HOOKS)/routed.tcl
 
+# the scan enable's tree, which the routed repairs do not see: its root net
+# read 0.327 ns of slew at sign-off, against a limit of 0.32
+source $::env(FLOW_HOOKS)/scan_enable_routed.tcl
+
 # the kit's technology LEF has no antenna rules, so this check finds nothing
 # unless the LEF changes
 check_antennas -report_file $reports/route_antenna.rpt
