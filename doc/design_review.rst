@@ -5,8 +5,10 @@ Divot-ME design review
 The plan was reviewed before design work by working concrete cases through it. The first review read
 it in three passes, for ordinary operation (O), limits, errors and mode changes (L), and budgets
 (B). A second review of the corrected plan found six more cases (R1 to R6). Every finding below has
-been fixed in Divot-ME specification. The fixes of B2 and B4 have not yet held in layout, and B3 has
-held only up to the top's global route.
+been fixed in Divot-ME specification. The fix of B2 holds for rev A only, since rev B's budgets
+can be met only once the rev B ECO moves the memory port, which has not started. The fix of B3 holds
+for setup at sign-off, while the port skew of its second stage and the project's flat timing of
+its inputs are still open.
 
 Bench runs are ``+test=NAME`` of ``tb/divot_tb.sv``: ``workload``, ``edges``, ``lists``,
 ``rowdone``, ``backpressure``, ``through_bus``, ``ahb``, ``resets`` and ``reset_min``. All nine pass
@@ -95,29 +97,32 @@ run is not yet recorded there is not yet covered.
        rev B ECO.
      - serious
      - 99.9 um spine, planned at 64% of the busiest cut.
-     - ``runs/top_placement_trials.rst``: 48.8% at gcell boundaries after the through-bus
-       repeaters. The global route still overflows (24 after the clock tree).
+     - ``runs/top_signoff_2.rst``: 68.0% of the tracks left after the reserve at the busiest cut of
+       the routed top, and no router markers. The global route leaves overflow on 11 gcell edges.
    * - B2
      - Memory-port registers 190 um from the east edge miss the rev B budget (48% of 709 ps left)
        by up to 41 ps, and rev B may not move them.
      - serious
      - Rev A pins above the fourth north tile, registers and slices within 40 um of the middle of
        the east edge.
-     - ``runs/top_placement_trials.rst``. Open: after the top's clock tree the memory port misses
-       setup by up to 441 ps.
+     - ``runs/top_signoff_2.rst``: the rev A memory port meets setup when routed (+45.1 ps in,
+       +22.2 ps out, flow). With the rev B budgets on the rev A pins it misses by 73.8 ps at
+       placement. Open until the rev B ECO.
    * - B3
      - A first through-bus stage 200 um from the west edge misses the 45% input budget by up to
        60 ps, since its clock gate's enable setup and leaf buffers use up the segment.
      - serious
      - First stage within 50 um of the west edge, second about 150 um from the east edge.
-     - ``runs/top_placement_trials.rst``: the middle segment at +92.0 ps on the global route with
-       BUFx12f repeaters. Setup after the top's clock tree is open.
+     - ``runs/top_signoff_2.rst``: the routed middle segment at +43.0 ps and ``recon_in_`` at
+       +0.9 ps (flow), with delay buffers on the stages' clock gates, which put the second
+       stage's registers 47.6 ps off the mean arrival, over the port skew limit (open). Flat
+       timing reads ``recon_in_`` at -8.8 ps (open).
    * - B4
      - A 150 x 125 um tile comes out near 52 to 57% utilization instead of 62%.
      - minor
      - Outline set from the synthesized area at 62%, now 164.0 x 116.6 um.
-     - ``flow/check_floorplan.tcl``, ``runs/tile_route_1.rst``. Not met yet: about 7,100 hold
-       buffers took the routed tile to 68%.
+     - ``flow/check_floorplan.tcl``, ``runs/landing_3.rst``: 60.6% on the routed tile (own
+       check, 62% within 2 points).
    * - B5
      - The east edge's pins fit only on two layers.
      - minor

@@ -719,6 +719,13 @@ Chains are stitched after placement. In the RTL the tile ties its scan outputs l
 ``scan_out[16]`` is tied low. A shift simulation through all chains of the stitched netlists checks
 them.
 
+``scan_en`` reaches every scan flip-flop, the clock gates' test enables, the reset overrides and the
+eight tiles, about 9,700 pins at the top. It has a buffer tree of its own, built once the chains are
+stitched. The loads are split in halves across the longer side of their bounding box until a group
+has at most 24 pins within 40 um (half perimeter), which one BUFx4f drives from the group's centre.
+Each four entries of a level share a BUFx8 at their centre. The tree is not timed, because
+``scan_en`` is constant in both modes, but it meets the slew limit of 320 ps at every pin.
+
 Clock gates are the kit's ICG cell behind a wrapper, with the test enable tied to ``scan_en``. All
 gates pass the clock in shift. In the tile they gate each pipeline stage by the previous stage's row
 valid, the cost lanes also by list membership, the pass registers, and each landing entry. In the
@@ -969,10 +976,10 @@ BUFx4 to BUFx16f and a BUFx24 root, with a skew bound of 20 ps and a slew aim of
      - As built
    * - insertion at any register, across the hierarchy
      - 650 ps
-     - 555.5 ps (first tree of the top)
+     - 511.6 ps (flat timing of the routed top)
    * - skew between any two registers, across the hierarchy
      - 120 ps
-     - 30.7 ps (first tree of the top)
+     - 89.6 ps (flat timing of the routed top)
    * - tile insertion, clock pin to registers
      - 250 ps
      - 225 to 235 ps (nominal)
@@ -989,14 +996,28 @@ BUFx4 to BUFx16f and a BUFx24 root, with a skew bound of 20 ps and a slew aim of
 The worst skew, between a spine register and a tile register, is the sum of the last three budgets,
 120 ps. The SRAMs' early clock is intended and is not counted as skew.
 
+Each through-bus stage has a clock gate that takes its clock a subtree, about 200 ps, ahead of the
+512 registers that it gates. The second stage's gate is enabled by the first stage's valid bit, which
+crosses 450 um of spine, and the first stage's registers capture the ``recon_in_`` ports at their
+45% budget. Delay buffers (BUFx4, SLVT) on the gates' clock inputs, one for the first stage and three
+for the second, clock each stage that much later. The paths out of each stage have the slack to
+spare, and the arrivals stay within the insertion and skew budgets above. The second stage's
+registers are also the ``recon_out_`` port registers, however, and three buffers put them 47.6 ps
+after the mean arrival at SS, beyond the port skew limit of 5% of the period (35.45 ps). That limit
+is not yet met.
+
 Power grid
 ==========
 
 Each level has M1 and M2 rails. The tile adds M5 straps of 0.12 um every 4.32 um and M6 straps of
 0.288 um every 10.8 um, and its M6 straps are its supply pins. The top adds M7 straps of 0.544 um at
 a pitch of 10.8 um for each net over the whole block, which join the tiles' M6 straps and the spine's
-grid. The M6 to M7 vias are placed at the kit's V6 cut pitch of 0.078 um. The block is fed from the
-parent's M8 straps, taken as source points on a 40 um grid, each on the nearest M7 strap of its net.
+grid. The M6 to M7 vias are placed at the kit's V6 cut pitch of 0.078 um. The spine has M5 straps of
+0.12 um every 5.4 um and M6 straps of 0.288 um every 5.4 um. Over a 60 um band in the middle of the
+die, where the clock root, the trunk's buffers and the broadcast registers draw about five times the
+spine's average current, the M5 pitch is halved, so that each single-cut M2 to M5 via stack carries
+half the current. The block is fed from the parent's horizontal M8 straps every 40 um, which cross
+every M7 strap of their net; each crossing is a source point.
 
 The static drop is computed at the typical corner (0.70 V) with the sustained workload's activity.
 The levels' drops add, and the 2.5% limit is shared out.
@@ -1019,43 +1040,54 @@ The top gets the larger share because its M7 grid carries all tiles' current fro
 At 3.5 mW each (Divot-ME requirements, Floorplan), the four SRAMs of a tile draw 20 mA at 0.70 V.
 
 The tile's M5 pitch was 5.4 um in its first sign-off run, which read a static drop of 1.085% on VDD
-and 1.016% on VSS against the 1.0% limit (``runs/tile_route_1.rst``). The pitch was narrowed to
-4.32 um to bring the rails' share under the limit. Sign-off has not yet measured the drop at the new
-pitch, so the tile's limit is not yet shown to be met.
+and 1.016% on VSS against the 1.0% limit (``runs/tile_route_1.rst``). At 4.32 um the tile's drop is
+within its limit in every later sign-off run.
+
+A tile's current enters the top's grid at every crossing of a top M7 strap with one of the tile's
+M6 supply straps, 192 crossings for each net. The sign-off command's grid solver takes each tile's
+whole current (62.28 mW, 89 mA) at one node of its supply pin instead, which reads about 6.4% there
+and no layout can feed. The project's own check therefore spreads each tile's power evenly over its
+192 crossings, gives the spine's cells their power from the sign-off run, and solves the same
+open grid solver from the same source points. The top's share is judged by that check.
 
 
 Layout status
 =============
 
-The tile's first whole sign-off run was made on the flow of commit f35ec6b and is recorded in
-``runs/tile_route_1.rst``. Every check passed except the static drop and the check of the run
-record.
+Both levels are routed to GDS on the frozen RTL and have been through whole sign-off runs
+(``runs/top_signoff_2.rst``). The tile gives SIGNOFF PASS. The top's run is summarized below;
+its setup and hold figures rest on the tile's timing views and on the SRAM's typical-only view,
+and are estimates to that extent.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Tile, first sign-off run
-     - Result
-     - Limit
-   * - setup slack, SS
-     - +65.6 ps
-     - 0
-   * - hold slack
-     - +12.3 ps
-     - 0
+   * - Figure
+     - Tile
+     - Top
+   * - setup slack, SS (sign-off)
+     - +57.3 ps
+     - +18.4 ps
+   * - hold slack (sign-off)
+     - +11.5 ps
+     - +5.0 ps (FF), +12.7 ps (SS)
    * - static drop, VDD and VSS
-     - 1.085% and 1.016%
-     - 1.0%
-   * - power, TT, sustained workload
-     - 62.2 mW
-     -
+     - within 1.0% (sign-off)
+     - 1.27% and 1.22% (own check, tiles' current spread)
+   * - power, TT, sustained workload (sign-off)
+     - 62.28 mW
+     - 564.53 mW, tiles included
    * - synthesized cells
      - 33,911
-     -
+     - 38,168
 
-The top is placed and has a first clock tree, but its setup after the tree is still open and it is
-not yet routed (``runs/top_placement_trials.rst``).
+The top's run fails on the port skew of the ``recon_out_`` port registers (47.6 ps after the mean
+arrival at SS, limit 35.45 ps; see Clock tree) and on the static drop as the command's solver reads
+it, with each tile's whole current at one node (see Power grid). Flat timing across the hierarchy,
+a check of the project's own, misses setup at SS by 8.8 ps on the ``recon_in_`` inputs of the
+through-bus first stage. Each open item stands in the sign-off configuration's list of open items
+with its figure.
 
 
 Rev B ECO
