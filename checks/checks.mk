@@ -22,7 +22,7 @@ CHECK_LEF_FILES ?= $(if $(LEF_FILES),$(LEF_FILES),$(CHECK_PLATFORM)/lef/asap7_te
   $(foreach vt,L R SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CHECK_PLATFORM)/lef/fakeram_256x128.lef)
 CHECK_TILE_LEF ?= $(if $(ME_TILE_LEF),$(ME_TILE_LEF),$(CHECK_TILE_BUILD)/divot_tile.lef)
 CHECK_TILE_DEF ?= $(CHECK_TILE_BUILD)/6_route.def
-CHECK_ME_DEF ?= $(CHECK_ME_BUILD)/6_route.def
+CHECK_ME_DEF ?= $(CHECK_ME_BUILD)/7_eco.def
 CHECK_TILE_SCAN_DEF ?= $(CHECK_TILE_DEF)
 CHECK_ME_SCAN_DEF ?= $(CHECK_ME_DEF)
 # the reset synchronizers' flip-flops stay plain

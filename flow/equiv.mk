@@ -8,7 +8,7 @@ TILE_EQUIV_NETLIST = $(TILE_BUILD)/$(TILE_EQUIV_STAGE).v
 
 # the top's last netlist; the tiles are hardened blocks, read from their slow
 # timing view as in synthesis and compared at their pins
-ME_EQUIV_STAGE ?= 6_route
+ME_EQUIV_STAGE ?= 7_eco
 ME_EQUIV_NETLIST = $(ME_BUILD)/$(ME_EQUIV_STAGE).v
 # the top's proof needs the stages of its synthesis as hints, or it ends
 # without an answer

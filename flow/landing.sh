@@ -42,6 +42,18 @@ route_clean() {
   [ "$count" -eq 0 ]
 }
 
+# the router's figures after the routed design's edits
+eco_clean() {
+  local report=$1
+  [ -f "$report" ] || { echo "no report $report"; return 1; }
+  cat "$report"
+  local violations markers
+  violations=$(awk '/^router violations after the edits/ { print $NF }' "$report")
+  markers=$(awk '/^router markers left after the edits/ { print $NF }' "$report")
+  [ -n "$violations" ] && [ -n "$markers" ] || { echo "no router figures in $report"; return 1; }
+  [ "$violations" -eq 0 ] && [ "$markers" -eq 0 ]
+}
+
 slack_met() {
   local report=$1 kind=$2
   local slack
@@ -62,10 +74,11 @@ step tile_floorplan make tile-check
 step tile_early signoff run signoff/divot_tile.toml --early build/tile/4_place.def --out build/signoff/landing_early_tile
 step tile_equiv make tile-equiv
 
-step me_flow make me-route
+step me_flow make me-eco
 step me_route_drc route_clean build/me/reports
-step me_setup slack_met build/me/reports/route_timing.rpt max
-step me_hold slack_met build/me/reports/route_timing.rpt min
+step me_eco_drc eco_clean build/me/reports/eco_route.rpt
+step me_setup slack_met build/me/reports/eco_timing.rpt max
+step me_hold slack_met build/me/reports/eco_timing.rpt min
 step me_floorplan make me-check
 step me_early signoff run signoff/divot_me.toml --early build/me/4_place.def --out build/signoff/landing_early_me
 step me_equiv make me-equiv

@@ -130,6 +130,8 @@ export ME_TRUNK_LAYERS ?= M6-M7
 export ME_TILE_INSERTION ?= 250
 # delay buffers on the through-bus stages' clock gates, gate and count
 export ME_THROUGH_GATE_DELAYS ?= u_through_west.u_data_gate.u_icg 1 u_through_east.u_data_gate.u_icg 3
+# and the change of each count on the routed design
+export ME_ECO_GATE_DELAYS ?= u_through_west.u_data_gate.u_icg 1 u_through_east.u_data_gate.u_icg -1
 export ME_HOLD_MARGIN ?= 5
 
 # routing settings
@@ -144,7 +146,7 @@ export ME_FILL_CELLS ?= $(foreach vt,$(ME_LAYOUT_VT),FILLER_ASAP7_75t_$(vt) FILL
 ME_TILE_GDS ?= build/tile/divot_tile.gds
 ME_GDS_FILES := $(foreach vt,$(ME_LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ME_TILE_GDS)
 
-.PHONY: me me-synth me-floorplan me-grid me-pins me-place me-timing me-cts me-groute me-route me-gds me-picture
+.PHONY: me me-synth me-floorplan me-grid me-pins me-place me-timing me-cts me-groute me-route me-eco me-gds me-picture
 
 me: me-grid me-timing me-gds me-picture
 me-synth: $(ME_NETLIST)
@@ -156,6 +158,7 @@ me-timing: $(ME_BUILD)/reports/place_revA.rpt $(ME_BUILD)/reports/place_revB.rpt
 me-cts: $(ME_BUILD)/5_cts.odb
 me-groute: $(ME_BUILD)/6_1_groute.odb
 me-route: $(ME_BUILD)/6_route.odb
+me-eco: $(ME_BUILD)/7_eco.odb
 me-gds: $(ME_BUILD)/divot_me.gds
 me-picture: $(ME_BUILD)/reports/4_place.png $(ME_BUILD)/reports/me_routed.png
 
@@ -215,9 +218,16 @@ $(ME_BUILD)/6_route.odb: $(ME_BUILD)/6_1_groute.odb flow/me/6_route.tcl flow/me/
 	mkdir -p $(ME_BUILD)/reports
 	$(call pnr_stage,me,6_route,$(ME_BUILD))
 
-# the GDS is merged in KLayout from the routed DEF, the way the tile's is
-$(ME_BUILD)/divot_me.gds: $(ME_BUILD)/6_route.odb $(ME_TILE_GDS) flow/tile/7_gds.py
-	GDS_TOP=divot_me GDS_DEF=$(ME_BUILD)/6_route.def GDS_OUT=$@ GDS_CELL_FILES='$(ME_GDS_FILES)' \
+# the routed design's last changes: clock delay buffers moved between the
+# through-bus gates
+$(ME_BUILD)/7_eco.odb: $(ME_BUILD)/6_route.odb flow/me/7_eco.tcl flow/me/load.tcl \
+  $(FLOW_HOOKS)/eco_open.tcl $(FLOW_HOOKS)/eco_close.tcl
+	mkdir -p $(ME_BUILD)/reports
+	$(call pnr_stage,me,7_eco,$(ME_BUILD))
+
+# the GDS is merged in KLayout from the final DEF, the way the tile's is
+$(ME_BUILD)/divot_me.gds: $(ME_BUILD)/7_eco.odb $(ME_TILE_GDS) flow/tile/7_gds.py
+	GDS_TOP=divot_me GDS_DEF=$(ME_BUILD)/7_eco.def GDS_OUT=$@ GDS_CELL_FILES='$(ME_GDS_FILES)' \
 	  LEF_FILES='$(ME_LEF_FILES) $(ME_TILE_LEF)' GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -r flow/tile/7_gds.py > $(ME_BUILD)/logs/7_gds.log 2>&1 \
 	  || { tail -n 30 $(ME_BUILD)/logs/7_gds.log; exit 1; }
@@ -228,8 +238,8 @@ $(ME_BUILD)/reports/%.png: $(ME_BUILD)/%.odb flow/me/picture.tcl
 	  openroad -no_splash -exit flow/me/picture.tcl > $(ME_BUILD)/logs/picture_$*.log 2>&1 \
 	  || { tail -n 30 $(ME_BUILD)/logs/picture_$*.log; exit 1; }
 
-$(ME_BUILD)/reports/me_routed.png: $(ME_BUILD)/6_route.odb flow/me/picture.tcl
+$(ME_BUILD)/reports/me_routed.png: $(ME_BUILD)/7_eco.odb flow/me/picture.tcl
 	mkdir -p $(ME_BUILD)/reports
-	BUILD_DIR=$(ME_BUILD) ME_PICTURE_STAGE=6_route ME_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/me/picture.tcl > $(ME_BUILD)/logs/picture_6_route.log 2>&1 \
-	  || { tail -n 30 $(ME_BUILD)/logs/picture_6_route.log; exit 1; }
+	BUILD_DIR=$(ME_BUILD) ME_PICTURE_STAGE=7_eco ME_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/me/picture.tcl > $(ME_BUILD)/logs/picture_7_eco.log 2>&1 \
+	  || { tail -n 30 $(ME_BUILD)/logs/picture_7_eco.log; exit 1; }

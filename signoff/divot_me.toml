@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/me/synth/divot_me.v"
-def = "build/me/6_route.def"
+def = "build/me/7_eco.def"
 gds = "build/me/divot_me.gds"
 
 [[macro]]

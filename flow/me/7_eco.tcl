@@ -1,0 +1,94 @@
+set previous 6_route
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+set reports $::env(BUILD_DIR)/reports
+
+set_routing_layers -signal $::env(ME_SIGNAL_LAYERS) -clock $::env(ME_CLOCK_LAYERS)
+set rcx_rules $::env(ME_RCX_RULES)
+source $::env(FLOW_HOOKS)/eco_open.tcl
+
+# Delay buffers on the through-bus gates' clocks, moved on the routed
+# design. Three on the second stage's gate put the recon_out port registers
+# 47.6 ps after the mean arrival at sign-off (limit 35.45), and one on the
+# first stage's left its recon_in paths 8.8 ps short in flat timing. The
+# same move made at the tree stage was taken back by the hold repair of the
+# input paths and cost 8.7 ps elsewhere, so it is made here, where the
+# placed and routed paths stay as they are.
+foreach {gate change} $::env(ME_ECO_GATE_DELAYS) {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+        error "no clock gate $gate"
+    }
+    set prefix [string map {. _} $gate]_delay_
+    set count 0
+    while {[$block findInst $prefix$count] ne "NULL"} {
+        incr count
+    }
+    set input [$inst findITerm CLK]
+
+    # take the buffers nearest the gate out
+    for {} {$change < 0} {incr change} {
+        incr count -1
+        if {$count < 0} {
+            error "$gate has no delay buffer left to take out"
+        }
+        set buffer [$block findInst $prefix$count]
+        unset_dont_touch [get_cells $prefix$count]
+        set feed [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $input connect $feed
+    }
+
+    # or put more in front of it
+    set master [$db findMaster $::env(ME_CLOCK_DELAY_BUFFER)]
+    set location [$inst getLocation]
+    for {} {$change > 0} {incr change -1} {
+        set feed [$input getNet]
+        set buffer [odb::dbInst_create $block $master $prefix$count]
+        set output [odb::dbNet_create $block $prefix${count}_clock]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        $input disconnect
+        $input connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set_dont_touch [get_cells $prefix$count]
+        incr count
+    }
+}
+
+source $::env(FLOW_HOOKS)/eco_close.tcl
+
+# filler back into the gaps that the edits opened
+filler_placement $::env(ME_FILL_CELLS)
+global_connect
+check_placement
+
+# the database and DEF are written before extraction, which drops the
+# router's patches
+write_db $::env(BUILD_DIR)/7_eco.odb
+write_def $::env(BUILD_DIR)/7_eco.def
+write_verilog $::env(BUILD_DIR)/7_eco.v
+
+# timing after the change, as the routing stage reports it
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+set report $reports/eco_timing.rpt
+set output [open $report w]
+puts $output [format "worst slack max %.2f" [worst_slack -max -corner slow]]
+puts $output [format "worst slack min %.2f" [worst_slack -min -corner fast]]
+puts $output [format "worst slack min at the slow corner %.2f" [worst_slack -min -corner slow]]
+close $output
+report_tns >> $report
+report_port_groups $report A
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -corner slow >> $report
+report_clock_skew -corner fast >> $report
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/eco_hold.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -digits 1 > $reports/eco_hold_slow.rpt
+report_design_area > $reports/eco_area.rpt
