@@ -6,15 +6,65 @@ set reports $::env(BUILD_DIR)/reports
 
 set_routing_layers -signal $::env(ME_SIGNAL_LAYERS) -clock $::env(ME_CLOCK_LAYERS)
 set rcx_rules $::env(ME_RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+
+# Hold buffers on the recon_in paths that the fast corner can spare. The
+# tree stage's hold repair, made with estimated wires, left nine or ten
+# buffers on each path and 46 ps or more of hold at FF, and flat timing,
+# whose mean arrival includes the tiles' registers, missed setup there by
+# 8.8 ps. The buffers with the longest delay at FF go first, as long as the
+# path keeps the margin.
+set margin $::env(ME_ECO_INPUT_HOLD_MARGIN)
+set spare {}
+foreach register [get_cells $::env(ME_ECO_INPUT_REGISTERS)] {
+    set path [lindex [find_timing_paths -to [get_pins [get_full_name $register]/D] -path_delay min -corner fast] 0]
+    set room [expr {[get_property $path slack] - $margin}]
+    set delays {}
+    set previous_arrival 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        # the repair's hold buffers carry its own prefix
+        if {[regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> buffer]} {
+            lappend delays [list $buffer [expr {$arrival - $previous_arrival}]]
+        }
+        set previous_arrival $arrival
+    }
+    foreach item [lsort -real -decreasing -index 1 $delays] {
+        lassign $item buffer delay
+        if {$delay <= $room} {
+            lappend spare $buffer
+            set room [expr {$room - $delay}]
+        }
+    }
+}
+puts "hold buffers to take off the recon_in paths: [llength $spare]"
+
 source $::env(FLOW_HOOKS)/eco_open.tcl
 
-# Delay buffers on the through-bus gates' clocks, moved on the routed
-# design. Three on the second stage's gate put the recon_out port registers
-# 47.6 ps after the mean arrival at sign-off (limit 35.45), and one on the
-# first stage's left its recon_in paths 8.8 ps short in flat timing. The
-# same move made at the tree stage was taken back by the hold repair of the
-# input paths and cost 8.7 ps elsewhere, so it is made here, where the
-# placed and routed paths stay as they are.
+foreach name $spare {
+    set buffer [$block findInst $name]
+    set feed [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    odb::dbInst_destroy $buffer
+    foreach term $loads {
+        $term disconnect
+        $term connect $feed
+    }
+    odb::dbNet_destroy $output
+}
+
+# A delay buffer off the second through-bus stage's clock gate. Three put
+# the recon_out port registers 47.6 ps after the mean arrival at sign-off
+# (limit 35.45). The same change made at the tree stage was taken back by
+# the repairs after it and cost 8.7 ps elsewhere, so it is made here, where
+# the placed and routed paths stay as they are.
 foreach {gate change} $::env(ME_ECO_GATE_DELAYS) {
     set inst [$block findInst $gate]
     if {$inst eq "NULL"} {
