@@ -6,9 +6,7 @@ The plan was reviewed before design work by working concrete cases through it. T
 it in three passes, for ordinary operation (O), limits, errors and mode changes (L), and budgets
 (B). A second review of the corrected plan found six more cases (R1 to R6). Every finding below has
 been fixed in Divot-ME specification. The fix of B2 holds for rev A only, since rev B's budgets
-can be met only once the rev B ECO moves the memory port, which has not started. The fix of B3 holds
-for setup at sign-off, while the port skew of its second stage and the project's flat timing of
-its inputs are still open.
+can be met only once the rev B ECO moves the memory port, which has not started.
 
 Bench runs are ``+test=NAME`` of ``tb/divot_tb.sv``: ``workload``, ``edges``, ``lists``,
 ``rowdone``, ``backpressure``, ``through_bus``, ``ahb``, ``resets`` and ``reset_min``. All nine pass
@@ -113,10 +111,9 @@ run is not yet recorded there is not yet covered.
        60 ps, since its clock gate's enable setup and leaf buffers use up the segment.
      - serious
      - First stage within 50 um of the west edge, second about 150 um from the east edge.
-     - ``runs/top_signoff_2.rst``: the routed middle segment at +43.0 ps and ``recon_in_`` at
-       +0.9 ps (flow), with delay buffers on the stages' clock gates, which put the second
-       stage's registers 47.6 ps off the mean arrival, over the port skew limit (open). Flat
-       timing reads ``recon_in_`` at -8.8 ps (open).
+     - ``runs/top_signoff_3.rst``: after the ECO stage the routed middle segment at +23.7 ps and
+       ``recon_in_`` at +42.7 ps (flow), with the second stage's registers within the port skew
+       limit at sign-off, and flat timing at +17.8 ps setup at SS.
    * - B4
      - A 150 x 125 um tile comes out near 52 to 57% utilization instead of 62%.
      - minor

@@ -999,12 +999,20 @@ The worst skew, between a spine register and a tile register, is the sum of the 
 Each through-bus stage has a clock gate that takes its clock a subtree, about 200 ps, ahead of the
 512 registers that it gates. The second stage's gate is enabled by the first stage's valid bit, which
 crosses 450 um of spine, and the first stage's registers capture the ``recon_in_`` ports at their
-45% budget. Delay buffers (BUFx4, SLVT) on the gates' clock inputs, one for the first stage and three
-for the second, clock each stage that much later. The paths out of each stage have the slack to
-spare, and the arrivals stay within the insertion and skew budgets above. The second stage's
-registers are also the ``recon_out_`` port registers, however, and three buffers put them 47.6 ps
-after the mean arrival at SS, beyond the port skew limit of 5% of the period (35.45 ps). That limit
-is not yet met.
+45% budget. Delay buffers (BUFx4, SLVT) on the gates' clock inputs clock each stage that much later.
+The tree stage puts one on the first stage's gate and three on the second's, which gives the
+second gate's enable its setup through the repairs that follow. The ECO stage then takes one of the
+three off on the routed design, since the second stage's registers are also the ``recon_out_``
+port registers and three buffers put them 47.6 ps after the mean arrival at SS, beyond the port
+skew limit of 5% of the period (35.45 ps). A buffer more on the first stage's gate would put the
+``recon_in_`` port registers beyond that limit too (51.1 ps at SS), so the first stage keeps one.
+The worst port register then lies 30.8 ps from the mean arrival at SS, in the first stage.
+
+The tree stage's hold repair, made on estimated wires, leaves nine or ten buffers on each
+``recon_in_`` path and 46 ps or more of hold at FF. In flat timing across the hierarchy the mean
+arrival includes the tiles' registers and lies later than the spine's, so these paths have less
+setup there than at the top. The ECO stage takes off the hold buffers that the fast corner can spare,
+the longest first, down to 20 ps of hold on each path (1,200 buffers).
 
 Power grid
 ==========
@@ -1055,7 +1063,7 @@ Layout status
 =============
 
 Both levels are routed to GDS on the frozen RTL and have been through whole sign-off runs
-(``runs/top_signoff_2.rst``). The tile gives SIGNOFF PASS. The top's run is summarized below;
+(the tile in ``runs/top_signoff_2.rst``, the top in ``runs/top_signoff_3.rst``). The tile gives SIGNOFF PASS. The top's run is summarized below;
 its setup and hold figures rest on the tile's timing views and on the SRAM's typical-only view,
 and are estimates to that extent.
 
@@ -1068,26 +1076,31 @@ and are estimates to that extent.
      - Top
    * - setup slack, SS (sign-off)
      - +57.3 ps
-     - +18.4 ps
+     - +17.8 ps
    * - hold slack (sign-off)
      - +11.5 ps
-     - +5.0 ps (FF), +12.7 ps (SS)
+     - +3.4 ps (FF), +12.7 ps (SS)
+   * - port skew of the clk port registers, SS (sign-off)
+     - within limit
+     - 30.8 ps (limit 35.45 ps)
+   * - flat setup and hold across the hierarchy (own check)
+     -
+     - +17.8 ps (SS), +3.4 ps (FF)
    * - static drop, VDD and VSS
      - within 1.0% (sign-off)
      - 1.27% and 1.22% (own check, tiles' current spread)
    * - power, TT, sustained workload (sign-off)
      - 62.28 mW
-     - 564.53 mW, tiles included
+     - 563.69 mW, tiles included
    * - synthesized cells
      - 33,911
      - 38,168
 
-The top's run fails on the port skew of the ``recon_out_`` port registers (47.6 ps after the mean
-arrival at SS, limit 35.45 ps; see Clock tree) and on the static drop as the command's solver reads
-it, with each tile's whole current at one node (see Power grid). Flat timing across the hierarchy,
-a check of the project's own, misses setup at SS by 8.8 ps on the ``recon_in_`` inputs of the
-through-bus first stage. Each open item stands in the sign-off configuration's list of open items
-with its figure.
+The top's layout is the routed design with the ECO stage's changes (see Clock tree). Its run leaves
+one item open, the static drop as the command's solver reads it, with each tile's whole current at
+one node (see Power grid). The project's own check of the drop, with that current spread, reads
+1.27% on VDD and 1.22% on VSS. The open item stands in the sign-off configuration's list of open
+items with its figure.
 
 
 Rev B ECO
