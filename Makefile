@@ -12,6 +12,7 @@ include flow/me.mk
 include flow/equiv.mk
 -include model/model.mk
 -include checks/checks.mk
+-include tests/formal/formal.mk
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8

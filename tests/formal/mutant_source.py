@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Write a copy of one RTL file with one surviving mutant of the sign-off
+mutation check put back in, for the proofs of this folder.
+
+Each mutant is an exact text replacement that must match once; the script
+fails when the RTL no longer holds the text, so a proof never runs on a
+mutant that was not built.
+
+usage: mutant_source.py NUMBER RTL_FILE OUT_FILE
+"""
+import sys
+
+# 95: the switch-time write of tile 3's L1 reference index is enabled during
+# the slot map's reset; it is the last assignment, so it overrides the reset
+# value (wc_slot_map, active set)
+M95_OLD = """        ref_l1[t] <= 3'd0;
+        older[t] <= 8'd0;
+      end
+    end else begin"""
+M95_NEW = """        ref_l1[t] <= 3'd0;
+        older[t] <= 8'd0;
+      end
+      ref_l1[3] <= dist_ref_l1[step_dist];
+    end else begin"""
+
+# 105: the reset select of the handshake state is stuck at 0: the state
+# always takes its next value, while ack and creg_valid are still cleared by
+# either reset (me_registers, handshake)
+M105_OLD = """    if (rst || fabric_in_reset) begin
+      state      <= STATE_IDLE;
+      ack        <= 1'b0;
+      creg_valid <= 1'b0;
+    end else begin
+      case (state)"""
+M105_NEW = """    begin
+      case (state)"""
+M105_OLD_END = """      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      axi_error_clear <= 1'b0;"""
+M105_NEW_END = """      endcase
+    end
+    if (rst || fabric_in_reset) begin
+      ack        <= 1'b0;
+      creg_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      axi_error_clear <= 1'b0;"""
+
+# the proof of 105 reads the handshake state and its reset condition through
+# two ports that only a formal build has
+M105_OLD_PORTS = """  output reg  [7:0]  cfg_lambda
+);"""
+M105_NEW_PORTS = """  output reg  [7:0]  cfg_lambda
+`ifdef FORMAL
+  ,
+  output wire [1:0]  formal_state,
+  output wire        formal_in_reset
+`endif
+);"""
+M105_OLD_TAIL = """      ack_rdata <= creg_rdata | own_rdata;
+  end
+
+endmodule"""
+M105_NEW_TAIL = """      ack_rdata <= creg_rdata | own_rdata;
+  end
+
+`ifdef FORMAL
+  assign formal_state    = state;
+  assign formal_in_reset = rst || fabric_in_reset;
+`endif
+
+endmodule"""
+
+MUTANTS = {
+    "95": [(M95_OLD, M95_NEW)],
+    "105": [(M105_OLD, M105_NEW), (M105_OLD_END, M105_NEW_END),
+            (M105_OLD_PORTS, M105_NEW_PORTS), (M105_OLD_TAIL, M105_NEW_TAIL)],
+}
+
+
+def main():
+    if len(sys.argv) != 4 or sys.argv[1] not in MUTANTS:
+        sys.exit("usage: mutant_source.py {%s} RTL_FILE OUT_FILE" % ",".join(MUTANTS))
+    number, source, target = sys.argv[1:]
+    with open(source) as f:
+        text = f.read()
+    for old, new in MUTANTS[number]:
+        count = text.count(old)
+        if count != 1:
+            sys.exit("mutant %s: the text to replace occurs %d times in %s" % (number, count, source))
+        text = text.replace(old, new)
+    with open(target, "w") as f:
+        f.write(text)
+
+
+if __name__ == "__main__":
+    main()
