@@ -13,7 +13,7 @@ Hand-off views
 ==============
 
 The Makefile builds these views from a clean checkout. Tool versions and which tool runs each step
-are listed in ``tools/README.rst``.
+are listed in Tools (Steps and tools; Versions), the README of ``tools/``.
 
 .. list-table::
    :header-rows: 1

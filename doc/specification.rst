@@ -1063,7 +1063,8 @@ Layout status
 =============
 
 Both levels are routed to GDS on the frozen RTL and have been through whole sign-off runs
-(the tile in ``runs/top_signoff_2.rst``, the top in ``runs/top_signoff_3.rst``). The tile gives SIGNOFF PASS. The top's run is summarized below;
+(the tile in ``runs/top_signoff_2.rst``, the top in ``runs/top_signoff_4.rst``). The tile gives SIGNOFF PASS, and the top
+SIGNOFF OPEN with 29 checks passed. The top's run is summarized below;
 its setup and hold figures rest on the tile's timing views and on the SRAM's typical-only view,
 and are estimates to that extent.
 

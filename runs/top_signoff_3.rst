@@ -82,14 +82,16 @@ checks beside it for part of the time::
             fail drop/VSS: 6.7437 % (at most 1.5), 47.2 mV at u_tile7 (635.904, 61.72) [open: tool: ...]
     SIGNOFF FAIL divot_me (not signed off): 29 passed; failed: clocks; open: ir; not applicable: frozen, antenna, faults
 
-Slack at sign-off, from the run's timing reports (ps):
+Slack at sign-off, from the run's timing reports (ps; func setup at TT and FF
+corrected from +157.5 and +203.7, which the run's report does not hold, in
+``top_signoff_4``):
 
 =========  ===========  ==========  ==========
 Mode       Corner       Setup       Hold
 =========  ===========  ==========  ==========
 func       SS           +17.8       +12.7
-func       TT           +157.5      +8.9
-func       FF           +203.7      +3.4
+func       TT           +158.6      +8.9
+func       FF           +209.8      +3.4
 shift      SS           +322.9      +12.7
 shift      TT           +459.5      +8.9
 shift      FF           +532.9      +3.4
