@@ -96,6 +96,9 @@ up to 15 it gave no answer in 30 minutes. Whether either case could change a
 port was not decided. The two window-cache survivors (2 and 23) have no
 proof; their reasons rest on the RTL and on probe runs.
 
+The landing checks passed 17 of 17 on a clean clone of a534fcf in 1,436 s
+(``.ci/run`` with an empty HOME), after this run.
+
 Not run again: the project's own checks (they ran on this layout in
 ``top_signoff_3``, on the same final netlist and parasitics as this run's), the
 tile's whole run (``top_signoff_2`` stands: layout and bench unchanged), and
