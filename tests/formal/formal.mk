@@ -1,11 +1,12 @@
-# proofs that two surviving mutants of the sign-off mutation check change no
-# port under the resets that the interface allows; make formal runs both.
-# Each proof has a task 'short' with resets below the interface's minimum,
-# which must fail, so a run passes only when the proof holds and the short
-# task finds its counterexample.
+# proofs for three surviving mutants of the sign-off mutation check; make
+# formal runs them all. Each proof has a task 'short' with a bad input (resets
+# below the interface's minimum, or a window that moves back), which must
+# fail, so a run passes only when the proof holds and the short task finds its
+# counterexample. prefetch_held also runs the two cases that it leaves out,
+# which must fail as well.
 FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT ?= 1800
-FORMAL_PROOFS := slot_map_reset register_reset
+FORMAL_PROOFS := slot_map_reset register_reset prefetch_held
 
 formal_root := $(CURDIR)
 
@@ -21,23 +22,26 @@ $(FORMAL_BUILD)/register_mut.v: rtl/me/me_registers.v tests/formal/mutant_source
 	@mkdir -p $(FORMAL_BUILD)
 	python3 tests/formal/mutant_source.py 105 $< $@
 
-# runs one proof and its short task: $(call formal_run,NAME)
+# runs one proof and its expected failures: $(call formal_run,NAME,TASKS)
 # the .sby names its inputs by absolute path, since build/ may be a link
 define formal_run
 @mkdir -p $(FORMAL_BUILD)
 @build=$$(cd $(FORMAL_BUILD) && pwd -P); \
 sed -e "s|@ROOT@|$(formal_root)|g" -e "s|@BUILD@|$$build|g" tests/formal/$(1).sby > $$build/$(1).sby; \
-rm -rf $$build/$(1)_proof $$build/$(1)_short; \
-cd $$build && timeout $(FORMAL_TIMEOUT) sby -f $(1).sby proof short > $(1).log 2>&1; \
+for task in $(2); do rm -rf $$build/$(1)_$$task; done; \
+cd $$build && timeout $(FORMAL_TIMEOUT) sby -f $(1).sby $(2) > $(1).log 2>&1; \
 status=$$?; \
-grep -h -E 'summary: engine_0 .*returned|failed assertion' $(1)_proof/logfile.txt $(1)_short/logfile.txt 2>/dev/null; \
+for task in $(2); do grep -h -E 'summary: engine_0 .*returned|failed assertion' $(1)_$$task/logfile.txt; done; \
 if [ $$status -ne 0 ]; then echo "formal $(1): FAIL (status $$status), see $(FORMAL_BUILD)/$(1).log"; exit 1; fi; \
-echo "formal $(1): PASS (the proof holds and the short resets fail)"
+echo "formal $(1): PASS (the proof holds and every expected failure fails)"
 endef
 
 formal-slot_map_reset: $(FORMAL_BUILD)/slot_map_mut.v tests/formal/slot_map_reset.sby tests/formal/slot_map_reset.sv
-	$(call formal_run,slot_map_reset)
+	$(call formal_run,slot_map_reset,proof short)
 
 formal-register_reset: $(FORMAL_BUILD)/register_mut.v tests/formal/register_reset.sby tests/formal/register_reset.sv \
   tb/cells/ICGx1_ASAP7_75t_R.v
-	$(call formal_run,register_reset)
+	$(call formal_run,register_reset,proof short)
+
+formal-prefetch_held: rtl/me/wc_prefetch.v tests/formal/prefetch_held.sby tests/formal/prefetch_held.sv
+	$(call formal_run,prefetch_held,proof short tall resize)
