@@ -1264,6 +1264,22 @@ and no tile has issued, and the block stream then stops. This was found with the
 fixed. No proof covers raster order here; the bench's runs, all in raster order but the jump of the
 rowdone run, never reached that state.
 
+Within raster order, a proof of the prefetch (Proofs for surviving mutants, ``prefetch_held``)
+shows that the claim cursor never restarts onto a pair that its slot holds, for pictures of at most
+4080 rows whose size stays the same. The two cases that it leaves out are faults of the frozen RTL,
+found with the testbench and not fixed. Their bench runs, ``tall`` and ``resize``, fail and stand
+as listed misses (Divot-ME bench runs, Runs):
+
+- A picture of 4081 to 4095 rows stops the block stream. After the last pair of block row 255 the
+  cursor's block row wraps to 0, the cursor restarts at the window's first pair, and it waits on a
+  held pair that no lane issues, because the restart also returned every lane to the window's first
+  slot. The fix is a ninth bit on the cursor's block row, or an upper limit of 4080 rows.
+- A PIC_SIZE write that narrows the picture between pictures lets the cursor, still at the old
+  picture's last window, claim pairs beyond the new width, and the lanes read tiles outside the
+  picture (Divot-ME interface, Memory port). The next picture's list switch clears the slots, so
+  its results are right. The fix is a check of the pair column against the width in
+  ``in_picture``, or holding the cursor from a PIC_SIZE write until the next list switch.
+
 Decisions
 ---------
 

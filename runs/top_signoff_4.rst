@@ -78,7 +78,7 @@ Mutants
 The mutation check passes with the same four survivors (28 of 30 and 18 of
 20). Two of them differ from the RTL only while a reset is asserted, and
 ``make formal`` now proves that each leaves every legal reset in the RTL's
-state (Proofs for two surviving mutants)::
+state (Proofs for surviving mutants)::
 
     SBY [slot_map_reset_proof] summary: engine_0 (abc pdr) returned PASS
     SBY [slot_map_reset_short] summary: engine_0 (abc bmc3) returned FAIL    (one-cycle resets: counterexample at step 18, as required)

@@ -1545,6 +1545,96 @@ module divot_tb;
     checked.push_back("reset_min: a read cut by the core reset ends ERROR or with the value from before, a cut write is cleared");
   endtask
 
+  // a picture taller than 4080 rows, one pair wide, so that the claim cursor's
+  // block row wraps from 255 to 0 after the last pair
+  task automatic test_tall();
+    int tall_set;
+    int next_set;
+    int height;
+    int width;
+    if (!$value$plusargs("tall_height=%d", height))
+      height = 4095;
+    if (!$value$plusargs("tall_width=%d", width))
+      width = 32;
+    if ($value$plusargs("latency=%d", memory_latency))
+      ;
+    tall_set = add_set(tall_lists());
+    configure(width, height, 2, 8);
+    store_set_pictures(tall_set);
+    write_lists(tall_set);
+    commit(tall_set);
+    push_picture(tall_set, 1, 2, 1);
+    wait_drained();
+    checked.push_back($sformatf("tall: %0dx%0d picture in raster order through block row 255", width, height));
+
+    // the next picture after the wrap
+    next_set = add_set(narrow_lists());
+    configure(32, 20, 7, 8);
+    store_set_pictures(next_set);
+    write_lists(next_set);
+    commit(next_set);
+    push_picture(next_set, 2, 2, 2);
+    wait_drained();
+    checked.push_back("tall: a 32x20 picture after the wrap");
+  endtask
+
+  // PIC_SIZE written between pictures while the window stands at the old
+  // picture's last block
+  task automatic test_resize();
+    int old_set;
+    int new_set;
+    int idle;
+    int old_height;
+    int new_width;
+    int old_width;
+    int back;
+    if (!$value$plusargs("resize_idle=%d", idle))
+      idle = 200;
+    if (!$value$plusargs("old_height=%d", old_height))
+      old_height = 64;
+    if (!$value$plusargs("new_width=%d", new_width))
+      new_width = 288;
+    if (!$value$plusargs("old_width=%d", old_width))
+      old_width = 32;
+    if (!$value$plusargs("resize_back=%d", back))
+      back = 1;
+    if ($value$plusargs("latency=%d", memory_latency))
+      ;
+    old_set = add_set(tall_lists());
+    configure(old_width, old_height, 2, 8);
+    store_set_pictures(old_set);
+    write_lists(old_set);
+    commit(old_set);
+    push_picture(old_set, 1, 2, 1);
+    wait_drained();
+    checked.push_back($sformatf("resize: %0dx%0d picture", old_width, old_height));
+
+    new_set = add_set(narrow_lists());
+    $display("STEP cycle %0d: PIC_SIZE to %0d wide", cycle, new_width);
+    configure(new_width, 64, 3, 8);
+    repeat (idle)
+      @(posedge clk);
+    store_set_pictures(new_set);
+    write_lists(new_set);
+    commit(new_set);
+    push_picture(new_set, 1, 2, 1);
+    wait_drained();
+    checked.push_back($sformatf("resize: then %0dx64 after %0d idle cycles at the old last block", new_width, idle));
+
+    // and back to the old size
+    if (back == 0)
+      return;
+    $display("STEP cycle %0d: PIC_SIZE back to %0d wide", cycle, old_width);
+    configure(old_width, old_height, 2, 8);
+    repeat (idle)
+      @(posedge clk);
+    write_lists(old_set);
+    commit(old_set);
+    push_picture(old_set, 1, 2, 1);
+    wait_drained();
+    checked.push_back("resize: back to the old size");
+  endtask
+
   // run selection
   initial begin
     int seed_value;
@@ -1595,6 +1685,8 @@ module divot_tb;
       "ahb":          test_ahb();
       "resets":       test_resets();
       "reset_min":    test_reset_min();
+      "tall":         test_tall();
+      "resize":       test_resize();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     repeat (20)
