@@ -26,6 +26,7 @@ top_signoff_2, 718d97b         divot_me    GDS             +0.9      0          
 top_signoff_2, 392b91e         divot_me    GDS, sign-off   +18.4     0           +5.0      11           0            181,075
 top_signoff_3, 81253d1         divot_me    GDS, sign-off   +17.8     0           +3.4      11           0            180,967
 top_signoff_4, 81253d1         divot_me    GDS, sign-off   +17.8     0           +3.4      11           0            180,967
+prefetch_faults, 19d826f       divot_me    RTL, bench      --        --          --        --           --           --
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
 Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3 and top_signoff_4 is the sign-off command's; the other rows give the

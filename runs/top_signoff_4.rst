@@ -1,5 +1,5 @@
 Top: fourth whole sign-off run, recorded, and proofs for two surviving mutants
-=============================================================================
+==============================================================================
 
 The third whole sign-off run (``top_signoff_3``, layout of 81253d1) failed
 only on a stale row of ``signoff/pending`` for the port skew, which had been

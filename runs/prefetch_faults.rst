@@ -1,0 +1,58 @@
+Prefetch: a proof for the claim check's mutant, and two faults it exposed
+=========================================================================
+
+The surviving mutant 23 of the sign-off mutation check changes which slot's
+issue state the claim cursor reads when it meets a pair that its slot already
+holds. A proof of ``wc_prefetch`` (``make formal-prefetch_held``, commit
+19d826f) shows that in raster order this never happens, for pictures of at
+most 4080 rows at a constant size. Its tasks for the two cases beyond that
+reach the condition::
+
+    SBY [prefetch_held_proof]  summary: engine_0 (smtbmc yices) returned pass for basecase
+    SBY [prefetch_held_proof]  summary: engine_0 (smtbmc yices) returned pass for induction
+    SBY [prefetch_held_short]  ... failed assertion ... step 6     (window moves back without a switch)
+    SBY [prefetch_held_tall]   ... failed assertion ... step 7     (last block row 255)
+    SBY [prefetch_held_resize] ... failed assertion ... step 6     (PIC_SIZE changed between pictures)
+
+Both cases were then driven through the ports in two new bench runs, on the
+RTL, on a text-patched copy with the mutant, and on the sign-off command's
+mutant netlist (with the mutant on and off):
+
+=============================================  ==========  ==========  ============
+Case (seed 1)                                  RTL         mutant 23   netlist, off
+=============================================  ==========  ==========  ============
+32 x 4095 picture                              hang        hang        hang
+32 x 4080 and 64 x 4080                        pass        --          --
+PIC_SIZE 32 x 64 to 288 x 64, 200 or 0 idle     pass        pass        pass
+PIC_SIZE 288 x 64 to 32 x 64                   fail        fail        fail
+=============================================  ==========  ==========  ============
+
+::
+
+    run tall: BENCH ERROR at cycle 93041: watchdog: no result, transfer or message for 60000 cycles
+    run resize: BENCH ERROR at cycle 6796: read of buffer 8 tile (0,12) lies below the picture
+
+In the tall picture the cursor's block row wraps from 255 to 0 after the
+last pair, the cursor restarts onto the window and waits at (251, 0) for a
+pair that no lane issues, since the restart also returned every lane to the
+window's first slot. The same stop came at memory latencies of 0, 2 and 30,
+with seeds 2 and 3, and at widths of 64 and 96. After a narrowing PIC_SIZE
+write the cursor, still at the old picture's last window, claims pairs past
+the new width, because ``in_picture`` checks only the block row, and 20
+bursts read tiles outside the picture. The next picture's switch clears the
+slots, and its results match.
+
+Both are faults of the frozen RTL that the interface's inputs reach. The runs
+``tall`` and ``resize`` stay in the bench as listed misses (``make
+bench-faults``, row ``bench_faults`` in ``signoff/pending``); the sign-off
+command's bench list keeps the nine runs that pass. The fixes (a ninth bit on
+the cursor's block row or a limit of 4080 rows; a column check in
+``in_picture``) change the RTL, the layout and the sign-off, and are not made.
+
+Mutant 23 differs from the RTL only in the tall case, where the RTL itself
+stops: the mutant waits where the RTL skips and fetches one pair a second
+time. In the resize case every slot is issued and quiet when the cursor meets
+a held pair, so the two selects agree. No passing run catches it.
+
+Not run: the two new runs in the four-state simulator, and widths other than
+32, 64 and 96 for the tall case.
