@@ -54,5 +54,6 @@ stops: the mutant waits where the RTL skips and fetches one pair a second
 time. In the resize case every slot is issued and quiet when the cursor meets
 a held pair, so the two selects agree. No passing run catches it.
 
-Not run: the two new runs in the four-state simulator, and widths other than
-32, 64 and 96 for the tall case.
+In the four-state simulator both runs fail in the same cycle with the same
+message (seed 1). Not run: widths other than 32, 64 and 96 for the tall
+case, and narrowing steps other than 288 to 32 pixels.
