@@ -57,3 +57,10 @@ a held pair, so the two selects agree. No passing run catches it.
 In the four-state simulator both runs fail in the same cycle with the same
 message (seed 1). Not run: widths other than 32, 64 and 96 for the tall
 case, and narrowing steps other than 288 to 32 pixels.
+
+The landing checks on a clean clone of 8a018f2 (``.ci/run``, empty HOME)
+passed 17 steps and listed ``bench_faults``, with none failing, in 1,651 s::
+
+    LISTED bench_faults (206 s): run tall: a 32 x 4095 picture hangs at block (0,251) ...
+    1 listed in signoff/pending
+    17 passed, 0 failed
