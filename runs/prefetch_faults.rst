@@ -49,6 +49,23 @@ command's bench list keeps the nine runs that pass. The fixes (a ninth bit on
 the cursor's block row or a limit of 4080 rows; a column check in
 ``in_picture``) change the RTL, the layout and the sign-off, and are not made.
 
+A candidate fix was tried on a copy of ``wc_prefetch`` outside the
+repository: the cursor's block row gets a ninth bit, so that it steps to 256
+after the last pair of row 255 and leaves the picture, and ``in_picture``
+also checks the pair column against the width::
+
+    -  reg  [7:0]  cur_by;
+    +  reg  [8:0]  cur_by;
+    -  wire        in_picture = cur_by <= last_tile_row[8:1];
+    +  wire        in_picture = (cur_by <= {1'b0, last_tile_row[8:1]}) & (cur_q < pairs_per_row);
+
+with the compares, the restart and the slot's ``id_by`` widened or cut to
+match. All eleven runs pass on it in the simulator, and so do the tall
+picture at widths 64 and 96 and at memory latency 0, and the resize steps
+288 to 32, 32 x 200 to 512 x 64 and 32 to 288 pixels with no idle cycles.
+It is not in the RTL: the RTL is frozen for the signed-off layout, and the
+change needs synthesis, a new layout, equivalence and a whole sign-off run.
+
 Mutant 23 differs from the RTL only in the tall case, where the RTL itself
 stops: the mutant waits where the RTL skips and fetches one pair a second
 time. In the resize case every slot is issued and quiet when the cursor meets
