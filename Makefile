@@ -17,7 +17,7 @@ include flow/equiv.mk
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all lint bench bench-faults early early-tile early-me signoff signoff-tile signoff-me
+.PHONY: all lint bench early early-tile early-me signoff signoff-tile signoff-me
 
 all: tile-views me
 
@@ -30,28 +30,6 @@ lint:
 # the bench on RTL, with the locked limits compared
 bench:
 	signoff run signoff/divot_me.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
-
-# bench runs that fail on the RTL, kept as listed misses; the target fails
-# while any of them fails
-BENCH_FAULTS := tall resize
-BENCH_FAULTS_DIR := build/bench_faults
-
-bench-faults:
-	@mkdir -p $(BENCH_FAULTS_DIR)
-	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
-	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v > $(BENCH_FAULTS_DIR)/fakeram_256x128.v
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 -f tb/bench.f \
-	  $(BENCH_FAULTS_DIR)/fakeram_256x128.v --top divot_tb -Mdir $(BENCH_FAULTS_DIR)/obj > $(BENCH_FAULTS_DIR)/build.log 2>&1
-	@status=0; \
-	for run in $(BENCH_FAULTS); do \
-	  if $(BENCH_FAULTS_DIR)/obj/Vdivot_tb +test=$$run > $(BENCH_FAULTS_DIR)/$$run.log 2>&1; then \
-	    echo "run $$run: BENCH PASS"; \
-	  else \
-	    echo "run $$run: $$(grep -m1 -o 'BENCH ERROR.*' $(BENCH_FAULTS_DIR)/$$run.log || echo 'failed with no BENCH ERROR line')"; \
-	    status=1; \
-	  fi; \
-	done; \
-	exit $$status
 
 # constraints and taps of each placed level
 early: early-tile early-me

@@ -91,7 +91,9 @@
       "+test=through_bus",
       "+test=ahb",
       "+test=resets",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=tall",
+      "+test=resize"
     ]
   },
   "spec": "doc/specification.rst",

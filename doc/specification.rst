@@ -378,7 +378,15 @@ slot pair holds (the same in every tile). It claims a pair into its slot in ever
 every tile has issued and written the slot's previous pair and no pass in flight reads the slot. It
 never claims in a cycle that issues a burst, so nothing of the previous pair lands after the claim.
 If the waiting block's position leaves the cursor behind or more than eight pairs short, the cursor
-restarts at the first searched pair.
+restarts at the first searched pair. The cursor's block row has nine bits, so that after the last
+pair of block row 255 (a picture of 4081 to 4095 rows) it moves on to row 256 and stops there
+instead of wrapping to row 0. It fetches a pair only while the pair's block row and its column
+both lie inside the picture's present size, so a PIC_SIZE write that narrows the picture between
+pictures never makes it claim a pair beyond the new width. A pair that its slot still holds when
+the cursor reaches it again is skipped, not fetched again, so memory bandwidth is not spent twice
+on one pair. In raster order at a constant picture size the cursor never reaches such a pair, and
+every tile then reads each burst of each pair of a picture once. Only a restart after a PIC_SIZE
+change between pictures brings the cursor back onto a held pair.
 
 Each tile has a lane that issues the bursts of its claimed pairs, band by band from the top, once the
 scoreboard has released the pair for that tile. A burst's deadline is the pair's distance from the
@@ -1266,19 +1274,19 @@ rowdone run, never reached that state.
 
 Within raster order, a proof of the prefetch (Proofs for surviving mutants, ``prefetch_held``)
 shows that the claim cursor never restarts onto a pair that its slot holds, for pictures of at most
-4080 rows whose size stays the same. The two cases that it leaves out are faults of the frozen RTL,
-found with the testbench and not fixed. Their bench runs, ``tall`` and ``resize``, fail and stand
-as listed misses (Divot-ME bench runs, Runs):
+4080 rows whose size stays the same. The two cases that it leaves out were faults of the RTL as
+frozen at commit 3898f48, found with the testbench. Their bench runs, ``tall`` and ``resize``
+(Divot-ME bench runs, Runs), failed on it and pass on the fixed RTL:
 
-- A picture of 4081 to 4095 rows stops the block stream. After the last pair of block row 255 the
-  cursor's block row wraps to 0, the cursor restarts at the window's first pair, and it waits on a
-  held pair that no lane issues, because the restart also returned every lane to the window's first
-  slot. The fix is a ninth bit on the cursor's block row, or an upper limit of 4080 rows.
-- A PIC_SIZE write that narrows the picture between pictures lets the cursor, still at the old
+- A picture of 4081 to 4095 rows stopped the block stream. After the last pair of block row 255 the
+  cursor's block row wrapped to 0, the cursor restarted at the window's first pair, and it waited on
+  a held pair that no lane issued, because the restart also returned every lane to the window's
+  first slot. Fixed by a ninth bit on the cursor's block row (Prefetch engines and arbiter).
+- A PIC_SIZE write that narrowed the picture between pictures let the cursor, still at the old
   picture's last window, claim pairs beyond the new width, and the lanes read tiles outside the
-  picture (Divot-ME interface, Memory port). The next picture's list switch clears the slots, so
-  its results are right. The fix is a check of the pair column against the width in
-  ``in_picture``, or holding the cursor from a PIC_SIZE write until the next list switch.
+  picture (Divot-ME interface, Memory port). The next picture's list switch cleared the slots, so
+  its results were right. Fixed by a check of the pair column against the width in the cursor's
+  test for a pair inside the picture.
 
 Decisions
 ---------

@@ -65,7 +65,6 @@ slack_met() {
 
 step lock signoff lock
 step bench signoff run signoff/divot_me.toml --only lock,design,bench,coverage,mutants --out build/signoff/landing_bench
-step bench_faults make bench-faults
 
 step tile_flow make tile-route tile-gds tile-views
 step tile_route_drc route_clean build/tile/reports

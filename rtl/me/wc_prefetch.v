@@ -52,14 +52,14 @@ module wc_prefetch (
   reg  [31:0] bursts_slot;
 
   // claim cursor, running over the pairs of the window in raster order
-  reg  [7:0]  cur_by;
+  reg  [8:0]  cur_by;
   reg  [6:0]  cur_q;
   reg  [2:0]  cur_slot;
   reg  [1:0]  kind_q;
   reg         fresh_q;
 
-  wire [8:0]  row_delta = {1'b0, cur_by} - {1'b0, win_by};
-  wire        row_behind = cur_by < win_by;
+  wire [8:0]  row_delta = cur_by - {1'b0, win_by};
+  wire        row_behind = cur_by < {1'b0, win_by};
   // With one pair a row the landing pair lies eight rows on, so eight rows
   // still count; nine and more are always out of the window.
   wire        row_far = row_delta > 9'd8;
@@ -69,7 +69,7 @@ module wc_prefetch (
                      (distance == 12'd8) ? KIND_WAIT : KIND_IN;
 
   // bursts of the cursor pair: tile rows 2y-3 .. 2y+4 inside the picture
-  wire [8:0]  two_by = {cur_by, 1'b0};
+  wire [8:0]  two_by = {cur_by[7:0], 1'b0};
   wire [8:0]  ty_first = (two_by > 9'd3) ? two_by - 9'd3 : 9'd0;
   wire [9:0]  ty_end = {1'b0, two_by} + 10'd4;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -98,8 +98,8 @@ module wc_prefetch (
   // a pair is claimed in every tile at once, once every tile has issued and written the slot's
   // previous pair, and never in a cycle that issues a burst, so that nothing of the previous
   // pair lands after the claim
-  wire        slot_held = live[cur_slot] & (id_by[cur_slot] == cur_by) & (id_q[cur_slot] == cur_q) & all_issued[cur_slot];
-  wire        in_picture = cur_by <= last_tile_row[8:1];
+  wire        slot_held = live[cur_slot] & ({1'b0, id_by[cur_slot]} == cur_by) & (id_q[cur_slot] == cur_q) & all_issued[cur_slot];
+  wire        in_picture = (cur_by <= {1'b0, last_tile_row[8:1]}) & (cur_q < pairs_per_row);
   wire        active = (|searching) & ~hold & ~clear & fresh_q & ~win_move;
   wire        restart = active & (kind_q == KIND_OUT);
   wire        fetch = active & (kind_q == KIND_IN) & in_picture;
@@ -110,18 +110,18 @@ module wc_prefetch (
 
   always @(posedge clk) begin
     if (rst) begin
-      cur_by <= 8'd0;
+      cur_by <= 9'd0;
       cur_q <= 7'd0;
       cur_slot <= 3'd0;
       fresh_q <= 1'b0;
     end else if (clear | restart) begin
-      cur_by <= win_by;
+      cur_by <= {1'b0, win_by};
       cur_q <= win_qlo;
       cur_slot <= win_slot0;
       fresh_q <= 1'b0;
     end else if (step) begin
       if (last_pair) begin
-        cur_by <= cur_by + 8'd1;
+        cur_by <= cur_by + 9'd1;
         cur_q <= 7'd0;
       end else begin
         cur_q <= cur_q + 7'd1;
@@ -153,7 +153,7 @@ module wc_prefetch (
       end
     end else if (claim) begin
       live[cur_slot] <= 1'b1;
-      id_by[cur_slot] <= cur_by;
+      id_by[cur_slot] <= cur_by[7:0];
       id_q[cur_slot] <= cur_q;
 
       // write the slot fields through constant selects, because Yosys writes a variable

@@ -44,4 +44,4 @@ formal-register_reset: $(FORMAL_BUILD)/register_mut.v tests/formal/register_rese
 	$(call formal_run,register_reset,proof short)
 
 formal-prefetch_held: rtl/me/wc_prefetch.v tests/formal/prefetch_held.sby tests/formal/prefetch_held.sv
-	$(call formal_run,prefetch_held,proof short tall resize)
+	$(call formal_run,prefetch_held,proof short resize)

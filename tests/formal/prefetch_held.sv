@@ -5,14 +5,13 @@
 // condition below). Where the held condition is never true, the mutant steps
 // exactly as the RTL. This proves, on wc_prefetch as written, that it is never
 // true while the window keeps the raster order of Divot-ME interface, Current
-// block, for pictures up to 4080 rows high whose size does not change.
+// block, for pictures of any height that the interface allows (up to 4095
+// rows) whose size does not change.
 //
-// Two cases inside the interface are left out, and both reach the held
-// condition (tasks tall and resize). In a picture of more than 4080 rows the
-// cursor's block row wraps from 255 to 0 after the last pair, and the restart
-// that follows puts it back on the window's first pair. A size change between
-// pictures, while the window still stands at the last block, can leave the
-// cursor more than eight pairs ahead, and it restarts onto the same pair.
+// One case inside the interface is left out, and it reaches the held
+// condition here (task resize): a size change between pictures, while the
+// window still stands at the last block, can leave the cursor more than eight
+// pairs ahead, and it restarts onto the same pair.
 //
 // The lanes are replaced by a model whose issue and quiet bits are free at
 // every step, which covers every lane state. The window inputs are free but
@@ -21,8 +20,8 @@
 module prefetch_held #(
   // the window may move back without a list switch (task short)
   parameter integer RASTER = 1,
-  // last block row of the picture, 254 for heights up to 4080 rows
-  parameter integer LAST_BLOCK_ROW_MAX = 254,
+  // last block row of the picture, 255 for heights up to 4095 rows
+  parameter integer LAST_BLOCK_ROW_MAX = 255,
   // the picture size may change between pictures (task resize)
   parameter integer RESIZE = 0
 ) (
@@ -162,18 +161,18 @@ module prefetch_held #(
 
   // the held condition
   wire [2:0] slot = u_prefetch.cur_slot;
-  wire held = u_prefetch.fetch & u_prefetch.live[slot] & (u_prefetch.id_by[slot] == u_prefetch.cur_by) & (u_prefetch.id_q[slot] == u_prefetch.cur_q);
+  wire held = u_prefetch.fetch & u_prefetch.live[slot] & ({1'b0, u_prefetch.id_by[slot]} == u_prefetch.cur_by) & (u_prefetch.id_q[slot] == u_prefetch.cur_q);
 
   // lemmas that make the property inductive: every held pair lies behind the
   // cursor in raster order, and the cursor stays within eight pairs of the
   // previous window, so that a restart never moves it back
-  wire [7:0]  cursor_by = u_prefetch.cur_by;
+  wire [8:0]  cursor_by = u_prefetch.cur_by;
   wire [6:0]  cursor_q = u_prefetch.cur_q;
-  wire [7:0]  rows_ahead = cursor_by - window_by_q;
+  wire [8:0]  rows_ahead = cursor_by - {1'b0, window_by_q};
   wire [11:0] pairs_ahead = rows_ahead[3:0] * pairs_per_row + cursor_q;
-  wire        cursor_behind = (cursor_by < window_by_q) | ((cursor_by == window_by_q) & (cursor_q < window_qlo_q));
-  wire        within_eight = (rows_ahead <= 8'd8) & (pairs_ahead <= window_qlo_q + 12'd8);
-  wire        within_seven = ~cursor_behind & (rows_ahead <= 8'd8) & (pairs_ahead <= window_qlo_q + 12'd7);
+  wire        cursor_behind = (cursor_by < {1'b0, window_by_q}) | ((cursor_by == {1'b0, window_by_q}) & (cursor_q < window_qlo_q));
+  wire        within_eight = (rows_ahead <= 9'd8) & (pairs_ahead <= window_qlo_q + 12'd8);
+  wire        within_seven = ~cursor_behind & (rows_ahead <= 9'd8) & (pairs_ahead <= window_qlo_q + 12'd7);
   wire        fresh = u_prefetch.fresh_q;
   wire [1:0]  kind = u_prefetch.kind_q;
 
@@ -182,20 +181,20 @@ module prefetch_held #(
     integer s;
     slots_behind = 1'b1;
     for (s = 0; s < 8; s = s + 1) begin
-      if (u_prefetch.live[s] && !((u_prefetch.id_by[s] < cursor_by) || ((u_prefetch.id_by[s] == cursor_by) && (u_prefetch.id_q[s] < cursor_q))))
+      if (u_prefetch.live[s] && !(({1'b0, u_prefetch.id_by[s]} < cursor_by) || (({1'b0, u_prefetch.id_by[s]} == cursor_by) && (u_prefetch.id_q[s] < cursor_q))))
         slots_behind = 1'b0;
     end
   end
 
-  wire lemmas = (cursor_q < pairs_per_row) & (cursor_by <= last_block_row + 8'd1) & slots_behind &
+  wire lemmas = (cursor_q < pairs_per_row) & (cursor_by <= {1'b0, last_block_row} + 9'd1) & slots_behind &
                 (moved_back_q | ((cursor_behind | within_eight) & (~fresh | (kind != 2'd2) | cursor_behind) & (~fresh | (kind != 2'd0) | within_seven)));
 
   wire window_known = (window_qlo_q < pairs_per_row) & (window_by_q <= last_block_row);
-  wire reset_state = (u_prefetch.live == 8'd0) & (cursor_by == 8'd0) & (cursor_q == 7'd0) & ~fresh & (kind == 2'd1);
+  wire reset_state = (u_prefetch.live == 8'd0) & (cursor_by == 9'd0) & (cursor_q == 7'd0) & ~fresh & (kind == 2'd1);
 
   // one property, so that the engine works on a single output; the lemmas
   // are left out where the held condition is expected to fail
-  localparam CHECK_LEMMAS = (RASTER != 0) && (RESIZE == 0) && (LAST_BLOCK_ROW_MAX < 255);
+  localparam CHECK_LEMMAS = (RASTER != 0) && (RESIZE == 0);
 
   always @(*) begin
     if (started)
@@ -214,7 +213,7 @@ module prefetch_held #(
 
   always @(*) begin
     if (started && !rst_q) begin
-      cover (u_prefetch.claim && !moved_back_q && !cursor_behind && (rows_ahead == 8'd1) && (pairs_ahead == window_qlo_q + 12'd7));
+      cover (u_prefetch.claim && !moved_back_q && !cursor_behind && (rows_ahead == 9'd1) && (pairs_ahead == window_qlo_q + 12'd7));
       cover (u_prefetch.restart && cursor_behind && (u_prefetch.live != 8'd0));
       cover (u_prefetch.claim && back_then_clear && (u_prefetch.live != 8'd0));
     end
