@@ -161,9 +161,12 @@ module wc_fill (
         fill_pair_q[t] <= head_pair;
       end
     end
-    if (send) begin
-      fill_data_q <= head[255:0];
-    end
+  end
+
+  // The beat's data load every cycle and are qualified by the tile's fill_valid_q. A load
+  // on send alone put the tag queue's head and the credit check in front of 256 enables.
+  always @(posedge clk) begin
+    fill_data_q <= head[255:0];
   end
 
   // one more register set for each half of the block, tiles 0, 1, 4, 5 west and 2, 3, 6, 7 east
