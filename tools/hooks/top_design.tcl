@@ -14,3 +14,7 @@ set_opt_config -keep_port_buffers 1
 # 626 ps read 697 ps at sign-off, so late data are taken 5% slower.
 set_signoff_aim -coupling 1 -share 1.05
 set_signoff_parts -noise_cures 0
+
+# The top's repairs stopped 26 to 35 ps short at high fanout paths at normal
+# effort; high effort rewrites their logic, and its run time is still short
+set_effort high
