@@ -418,7 +418,9 @@ It does not count the beat that the slice sends in the same cycle, so that the s
 reads the tag queue's head and the landing credits, never reaches the port register at the east
 edge. The slice holds four beats to cover that beat and still keeps one beat a cycle flowing. The refill beat is registered once at
 the memory port and once more for each half of the block (tiles 0, 1, 4, 5 and tiles 2, 3, 6, 7), so
-no segment crosses more than about half the block's width. Each half's register drives its four
+no segment crosses more than about half the block's width. The data registers load the slice's
+head beat in every cycle, sent or not, and only the valid bits follow the send decision, so that the
+decision drives no 256-bit enable. Each half's register drives its four
 tiles' ``fill_data``, with ``fill_valid``, ``fill_row`` and ``fill_pair`` for each tile. The two extra
 stages lengthen the refill loop by about two cycles. Credits are taken when a beat is sent, so the
 stages delay only the credits' return and cannot overrun a landing buffer.
