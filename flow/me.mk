@@ -136,6 +136,9 @@ export ME_ECO_GATE_DELAYS ?= u_through_east.u_data_gate.u_icg -1
 # down to this hold slack at FF, in ps
 export ME_ECO_INPUT_REGISTERS ?= u_through_west.out_data*
 export ME_ECO_INPUT_HOLD_MARGIN ?= 20
+# a buffer on a late path that stands this far off the way from its driver
+# to its loads (um) is taken out of the routed design
+export ME_ECO_DETOUR ?= 40
 export ME_HOLD_MARGIN ?= 5
 
 # routing settings
@@ -222,8 +225,9 @@ $(ME_BUILD)/6_route.odb: $(ME_BUILD)/6_1_groute.odb flow/me/6_route.tcl flow/me/
 	mkdir -p $(ME_BUILD)/reports
 	$(call pnr_stage,me,6_route,$(ME_BUILD))
 
-# the routed design's last changes: clock delay buffers moved between the
-# through-bus gates
+# the routed design's last changes: hold buffers taken off the recon_in paths,
+# clock delay buffers moved between the through-bus gates, detoured buffers
+# taken out, and a setup repair
 $(ME_BUILD)/7_eco.odb: $(ME_BUILD)/6_route.odb flow/me/7_eco.tcl flow/me/load.tcl \
   $(FLOW_HOOKS)/eco_open.tcl $(FLOW_HOOKS)/eco_close.tcl
 	mkdir -p $(ME_BUILD)/reports
