@@ -93,7 +93,8 @@
       "+test=resets",
       "+test=reset_min",
       "+test=tall",
-      "+test=resize"
+      "+test=resize",
+      "+test=refetch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,6 +69,8 @@ package divot_bench_pkg;
   int ahb_transfers = 0;
   int through_beats_checked = 0;
   int reset_checks = 0;
+  int reads_counted = 0;
+  int pairs_followed = 0;
   longint last_progress_cycle = 0;
 
   // list sets, by index; the bench's view of the window cache's sets
@@ -104,6 +106,11 @@ package divot_bench_pkg;
   longint          last_row_cycles[int];
   int              results_received = 0;
   bit              abort_blocks = 0;
+  int              picture_starts = 0;
+  int              picture_start_set = -1;
+  bit              picture_in_order = 0;
+  int              last_block_x = 0;
+  int              last_block_y = 0;
   ahb_request_t    ahb_queue[$];
   ahb_response_t   ahb_responses[int];
   int              ahb_next_number = 0;

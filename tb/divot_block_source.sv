@@ -46,6 +46,13 @@ module divot_block_source (
     return value;
   endfunction
 
+  // another pass at the last position or the next position in raster order
+  function automatic bit in_raster_order(block_t block, picture_config_t cfg);
+    if (block.block_y == last_block_y)
+      return block.block_x == last_block_x || block.block_x == last_block_x + 1;
+    return block.block_y == last_block_y + 1 && block.block_x == 0 && last_block_x == cfg.width / 16 - 1;
+  endfunction
+
   always @(posedge clk) begin
     bit offer;
 
@@ -60,6 +67,15 @@ module divot_block_source (
         accepted.complete = 0;
         accepted_queue.push_back(accepted);
         first_row_cycles[current.number] = cycle;
+        if (current.block.picture_start) begin
+          picture_starts++;
+          picture_start_set = current.set_index;
+          picture_in_order = 1;
+        end else if (!in_raster_order(current.block, current.cfg)) begin
+          picture_in_order = 0;
+        end
+        last_block_x = current.block.block_x;
+        last_block_y = current.block.block_y;
       end
       if (row == 3) begin
         blocks_accepted++;

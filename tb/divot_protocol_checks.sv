@@ -16,6 +16,7 @@ module divot_protocol_checks (
   input wire [7:0]   m_axi_arlen,
   input wire [2:0]   m_axi_arsize,
   input wire [1:0]   m_axi_arburst,
+  input wire         m_axi_rvalid,
   input wire         m_axi_rready,
   input wire         rowdone_ready,
   input wire         ahb_hreadyout,
@@ -35,8 +36,232 @@ module divot_protocol_checks (
   bit          hreadyout_before = 1;
   bit          hresp_before = 0;
 
+  // refill count: reads of each memory tile of a buffer in the present span, which starts at a
+  // list switch, a PIC_SIZE change or a core reset, and in all of the picture's spans together
+  int          tile_reads[int];
+  int          picture_reads[int];
+  string       span_start = "core reset";
+  int          span_set = -1;
+  int          span_width = 0;
+  int          span_height = 0;
+  bit          span_in_order = 0;
+  bit          span_resized = 0;
+  int          starts_seen = 0;
+  int          owed_beats = 0;
+
+  // after a PIC_SIZE change: the pair that each slot pair holds, and the pair that each buffer's
+  // tile is reading, both as seen from its bursts
+  bit          held_known = 0;
+  bit          held_valid[16][8];
+  int          held_row[16][8];
+  int          held_column[16][8];
+  bit          open_valid[16];
+  int          open_column[16];
+  int          open_first[16];
+  int          open_last[16];
+  logic [39:0] open_address[16];
+
+  function automatic int last_band();
+    return (span_height - 1) / 8;
+  endfunction
+
+  function automatic int block_rows();
+    return (span_height + 15) / 16;
+  endfunction
+
+  // pairs of the picture whose bands 2by-3 to 2by+4 hold this band
+  function automatic int covering_pairs(int band);
+    int count;
+    count = 0;
+    for (int row = band / 2 - 2; row <= band / 2 + 2; row++)
+      if (row >= 0 && row < block_rows() && 2 * row - 3 <= band && band <= 2 * row + 4)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int pair_first_band(int row);
+    return (row > 1) ? 2 * row - 3 : 0;
+  endfunction
+
+  function automatic int pair_last_band(int row);
+    return (2 * row + 4 < last_band()) ? 2 * row + 4 : last_band();
+  endfunction
+
+  // tile of a buffer in the span's list set, before the bench's own slot map has switched too
+  function automatic int refill_tile(int buffer);
+    slot_map view;
+    int unsigned tag;
+    bit listed;
+    if (span_set < 0)
+      return -1;
+    listed = 0;
+    for (int list = 0; list < 2; list++)
+      for (int position = 0; position < list_sets[span_set].length[list]; position++)
+        if (list_sets[span_set].entry[list][position].buffer == buffer) begin
+          tag = list_sets[span_set].entry[list][position].tag;
+          listed = 1;
+        end
+    if (!listed)
+      return -1;
+    view = slots;
+    if (span_set != active_set) begin
+      view = new slots;
+      view.switch_lists(list_sets[span_set]);
+    end
+    for (int tile = 0; tile < 8; tile++)
+      if (view.valid[tile] && view.buffer[tile] == buffer && view.tag[tile] == tag)
+        return tile;
+    return -1;
+  endfunction
+
+  function automatic bit slot_holds(int buffer, int row, int column);
+    int slot;
+    slot = (row * (span_width / 32) + column) % 8;
+    return held_valid[buffer][slot] && held_row[buffer][slot] == row && held_column[buffer][slot] == column;
+  endfunction
+
+  // A pair's bursts come band by band from its top band, so the bands of a finished pair name
+  // its block row. Only rows 0 and 1 share a top band, and they read the same bands when the
+  // picture has at most 40 rows. Then the pair is taken as fetched again only if both are held.
+  function automatic void close_pair(int buffer);
+    int rows[$];
+    int found;
+    int slot;
+    int key;
+    if (!open_valid[buffer])
+      return;
+    open_valid[buffer] = 0;
+    pairs_followed++;
+    for (int row = 0; row < block_rows(); row++)
+      if (pair_first_band(row) == open_first[buffer] && pair_last_band(row) == open_last[buffer])
+        rows.push_back(row);
+    if (rows.size() == 0)
+      return;
+    found = -1;
+    foreach (rows[r])
+      if (found < 0 && !slot_holds(buffer, rows[r], open_column[buffer]))
+        found = rows[r];
+    if (found < 0) begin
+      found = rows[0];
+      key = buffer * 1048576 + open_first[buffer] * 256 + open_column[buffer];
+      fail($sformatf("tile %0d buffer %0d address %h (memory tile (%0d, %0d)) read %0d times since the list switch: pair %0d of block row %0d fetched again while slot pair %0d still held it from before the PIC_SIZE change",
+                     refill_tile(buffer), buffer, open_address[buffer], open_column[buffer],
+                     open_first[buffer], picture_reads[key], open_column[buffer], found,
+                     (found * (span_width / 32) + open_column[buffer]) % 8));
+    end
+    slot = (found * (span_width / 32) + open_column[buffer]) % 8;
+    held_valid[buffer][slot] = 1;
+    held_row[buffer][slot] = found;
+    held_column[buffer][slot] = open_column[buffer];
+  endfunction
+
+  function automatic void follow_pair(logic [39:0] address, int buffer, int column, int band);
+    int longest;
+    longest = (open_first[buffer] > 0) ? open_first[buffer] + 7 : (block_rows() > 1) ? 6 : 4;
+    if (open_valid[buffer] && column == open_column[buffer] && band == open_last[buffer] + 1
+        && band <= longest) begin
+      open_last[buffer] = band;
+      return;
+    end
+    close_pair(buffer);
+    open_valid[buffer] = 1;
+    open_column[buffer] = column;
+    open_first[buffer] = band;
+    open_last[buffer] = band;
+    open_address[buffer] = address;
+  endfunction
+
+  function automatic void close_pairs();
+    if (held_known)
+      for (int buffer = 0; buffer < 16; buffer++)
+        close_pair(buffer);
+    held_known = 0;
+  endfunction
+
+  function automatic void count_read(logic [39:0] address, int buffer, int tile);
+    int key;
+    int column;
+    int band;
+    if (!span_in_order)
+      return;
+    column = tile % picture_pairs();
+    band = tile / picture_pairs();
+    key = buffer * 65536 + tile;
+    tile_reads[key] = tile_reads.exists(key) ? tile_reads[key] + 1 : 1;
+    key = buffer * 1048576 + band * 256 + column;
+    picture_reads[key] = picture_reads.exists(key) ? picture_reads[key] + 1 : 1;
+    reads_counted++;
+    if (tile_reads[buffer * 65536 + tile] > covering_pairs(band))
+      fail($sformatf("tile %0d buffer %0d address %h (memory tile (%0d, %0d)) read %0d times since the %s, %0d allowed by the pairs that cover it",
+                     refill_tile(buffer), buffer, address, column, band, tile_reads[buffer * 65536 + tile],
+                     span_start, covering_pairs(band)));
+    if (held_known)
+      follow_pair(address, buffer, column, band);
+  endfunction
+
+  // At a PIC_SIZE change after a whole picture in raster order, slot pair R mod 8 holds pair R
+  // for the picture's last eight running pair indices R. The cursor then skips those pairs
+  // that the new width leaves in the same slot pair.
+  function automatic void change_size();
+    int pairs;
+    int last;
+    close_pairs();
+    pairs = span_width / 32;
+    last = (span_height + 15) / 16 - 1;
+    if (span_set >= 0 && span_in_order && !span_resized && starts_seen == picture_starts && pairs > 0
+        && last_block_y == last && last_block_x == span_width / 16 - 1) begin
+      for (int buffer = 0; buffer < 16; buffer++) begin
+        open_valid[buffer] = 0;
+        for (int slot = 0; slot < 8; slot++)
+          held_valid[buffer][slot] = 0;
+        for (int index = (last + 1) * pairs - 8; index < (last + 1) * pairs; index++)
+          if (index >= 0) begin
+            held_valid[buffer][index % 8] = 1;
+            held_row[buffer][index % 8] = index / pairs;
+            held_column[buffer][index % 8] = index % pairs;
+          end
+      end
+      held_known = 1;
+    end
+    span_resized = 1;
+    span_width = current_cfg.width;
+    span_height = current_cfg.height;
+    span_start = "PIC_SIZE change";
+    tile_reads.delete();
+  endfunction
+
   // core clock domain
   always @(posedge clk) begin
+
+    // refill spans: the switch waits for every burst to return, so a burst issued once the
+    // picture start is taken and the port is empty belongs to the new picture
+    if (core_in_reset) begin
+      close_pairs();
+      tile_reads.delete();
+      picture_reads.delete();
+      span_start = "core reset";
+      span_set = -1;
+      span_in_order = 0;
+      span_resized = 0;
+      starts_seen = picture_starts;
+      owed_beats = 0;
+    end else begin
+      if (starts_seen != picture_starts && owed_beats == 0) begin
+        close_pairs();
+        tile_reads.delete();
+        picture_reads.delete();
+        span_start = "list switch";
+        span_set = picture_start_set;
+        span_in_order = picture_in_order;
+        span_resized = 0;
+        starts_seen = picture_starts;
+      end
+      if (starts_seen == picture_starts && !picture_in_order)
+        span_in_order = 0;
+      if (current_cfg.width != span_width || current_cfg.height != span_height)
+        change_size();
+    end
+
     if (checks_armed) begin
 
       // no ready or valid while the core domain is in reset
@@ -86,6 +311,8 @@ module divot_protocol_checks (
             fail($sformatf("read of buffer %0d rows %0d to %0d not released (rows done %0d, tag %0d, margin %0d)",
                            buffer, 8 * tile_row, 8 * tile_row + 7, board_count[buffer],
                            board_tag[buffer], margin_rows));
+          else
+            count_read(m_axi_araddr, buffer, tile);
           bursts_checked++;
         end
       end
@@ -99,6 +326,12 @@ module divot_protocol_checks (
       rows_in_block = cb_last ? 0 : rows_in_block + 1;
     if (core_in_reset || abort_blocks)
       rows_in_block = 0;
+    if (!core_in_reset) begin
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1)
+        owed_beats += 8;
+      if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1)
+        owed_beats--;
+    end
     address_waiting = !core_in_reset && m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
     waiting_address = m_axi_araddr;
     result_waiting = !core_in_reset && res_valid === 1'b1 && res_ready !== 1'b1;

@@ -245,6 +245,7 @@ module divot_tb;
     .m_axi_arlen   (m_axi_arlen),
     .m_axi_arsize  (m_axi_arsize),
     .m_axi_arburst (m_axi_arburst),
+    .m_axi_rvalid  (m_axi_rvalid),
     .m_axi_rready  (m_axi_rready),
     .rowdone_ready (rowdone_ready),
     .ahb_hreadyout (ahb_hreadyout),
@@ -635,6 +636,8 @@ module divot_tb;
              test_name, passes_checked, bursts_checked, beats_served);
     $display("RUN %s: %0d row-done messages, %0d AHB transfers, %0d through-bus beats, %0d reset cycles checked",
              test_name, row_messages_sent, ahb_transfers, through_beats_checked, reset_checks);
+    $display("RUN %s: %0d reads counted against the pairs that cover them, %0d pairs followed after a PIC_SIZE change",
+             test_name, reads_counted, pairs_followed);
     foreach (checked[c])
       $display("CHECKED %s", checked[c]);
     if (errors == 0) begin
@@ -1580,22 +1583,18 @@ module divot_tb;
 
   // PIC_SIZE written between pictures while the window stands at the old
   // picture's last block
-  task automatic test_resize();
+  task automatic test_resize(int old_width, int old_height, int new_width, int idle);
     int old_set;
     int new_set;
-    int idle;
-    int old_height;
-    int new_width;
-    int old_width;
     int back;
-    if (!$value$plusargs("resize_idle=%d", idle))
-      idle = 200;
-    if (!$value$plusargs("old_height=%d", old_height))
-      old_height = 64;
-    if (!$value$plusargs("new_width=%d", new_width))
-      new_width = 288;
-    if (!$value$plusargs("old_width=%d", old_width))
-      old_width = 32;
+    if ($value$plusargs("resize_idle=%d", idle))
+      ;
+    if ($value$plusargs("old_height=%d", old_height))
+      ;
+    if ($value$plusargs("new_width=%d", new_width))
+      ;
+    if ($value$plusargs("old_width=%d", old_width))
+      ;
     if (!$value$plusargs("resize_back=%d", back))
       back = 1;
     if ($value$plusargs("latency=%d", memory_latency))
@@ -1607,7 +1606,7 @@ module divot_tb;
     commit(old_set);
     push_picture(old_set, 1, 2, 1);
     wait_drained();
-    checked.push_back($sformatf("resize: %0dx%0d picture", old_width, old_height));
+    checked.push_back($sformatf("%s: %0dx%0d picture", test_name, old_width, old_height));
 
     new_set = add_set(narrow_lists());
     $display("STEP cycle %0d: PIC_SIZE to %0d wide", cycle, new_width);
@@ -1619,7 +1618,9 @@ module divot_tb;
     commit(new_set);
     push_picture(new_set, 1, 2, 1);
     wait_drained();
-    checked.push_back($sformatf("resize: then %0dx64 after %0d idle cycles at the old last block", new_width, idle));
+    checked.push_back($sformatf("%s: then %0dx64 after %0d idle cycles at the old last block", test_name, new_width, idle));
+    checked.push_back($sformatf("%s: no pair that its slot held fetched again after the PIC_SIZE change (%0d pairs followed)",
+                                test_name, pairs_followed));
 
     // and back to the old size
     if (back == 0)
@@ -1632,7 +1633,7 @@ module divot_tb;
     commit(old_set);
     push_picture(old_set, 1, 2, 1);
     wait_drained();
-    checked.push_back("resize: back to the old size");
+    checked.push_back($sformatf("%s: back to the old size", test_name));
   endtask
 
   // run selection
@@ -1686,7 +1687,8 @@ module divot_tb;
       "resets":       test_resets();
       "reset_min":    test_reset_min();
       "tall":         test_tall();
-      "resize":       test_resize();
+      "resize":       test_resize(32, 64, 288, 200);
+      "refetch":      test_resize(64, 16, 288, 0);
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     repeat (20)
