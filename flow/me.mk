@@ -137,8 +137,9 @@ export ME_ECO_GATE_DELAYS ?= u_through_east.u_data_gate.u_icg -1
 export ME_ECO_INPUT_REGISTERS ?= u_through_west.out_data*
 export ME_ECO_INPUT_HOLD_MARGIN ?= 20
 # a buffer on a late path that stands this far off the way from its driver
-# to its loads (um) is taken out of the routed design
-export ME_ECO_DETOUR ?= 40
+# to its loads (um) is taken out after the placement repair and again on the
+# routed design
+export ME_DETOUR ?= 40
 export ME_HOLD_MARGIN ?= 5
 
 # routing settings

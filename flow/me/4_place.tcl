@@ -204,6 +204,18 @@ detailed_placement
 estimate_placed
 repair_timing -setup
 detailed_placement
+
+# The repair can leave a buffer off the way of a long net, and the later
+# repairs build around it. One on the broadcast net to tile 4, 60 um back
+# toward the hub, held the placed top at -86.8 ps; without it a second
+# repair reached -19.1 ps.
+set detoured [detoured_buffers $::env(ME_DETOUR)]
+if {[llength $detoured]} {
+    remove_buffers [get_cells $detoured]
+    estimate_placed
+    repair_timing -setup
+    detailed_placement
+}
 check_placement -verbose
 
 write_db $::env(BUILD_DIR)/4_place.odb

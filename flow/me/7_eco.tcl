@@ -117,58 +117,7 @@ foreach {gate change} $::env(ME_ECO_GATE_DELAYS) {
 # registers to the tiles (a buffer 60 um back toward the hub cost 120 um of
 # wire and a stage on cur_last, -29.9 ps), and later repairs build around it
 # instead of taking it out.
-proc cell_middle {term} {
-    set box [[$term getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc manhattan {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-set detour_limit [expr {$::env(ME_ECO_DETOUR) * $dbu}]
-set detoured {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
-    if {![get_property [get_cells [$inst getName]] is_buffer]} continue
-    set input ""
-    set output ""
-    foreach term [$inst getITerms] {
-        if {[$term isInputSignal]} { set input $term }
-        if {[$term isOutputSignal]} { set output $term }
-    }
-    if {$input eq "" || $output eq ""} continue
-    set feed [$input getNet]
-    set load_net [$output getNet]
-    if {$feed eq "NULL" || $load_net eq "NULL"} continue
-    if {[$feed getSigType] eq "CLOCK" || [$load_net getSigType] eq "CLOCK"} continue
-    if {[llength [$load_net getBTerms]]} continue
-    set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
-    if {$slack >= 0} continue
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL"} continue
-
-    # the loads' middle
-    set loads 0
-    set x 0
-    set y 0
-    foreach term [$load_net getITerms] {
-        if {![$term isInputSignal]} continue
-        lassign [cell_middle $term] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-        incr loads
-    }
-    if {$loads == 0} continue
-    set middle [list [expr {$x / $loads}] [expr {$y / $loads}]]
-
-    set start [cell_middle $driver]
-    set here [cell_middle $output]
-    set extra [expr {[manhattan $start $here] + [manhattan $here $middle] - [manhattan $start $middle]}]
-    if {$extra > $detour_limit} {
-        lappend detoured [$inst getName]
-        puts [format "detoured buffer %s: %.1f um off the way, slack %.1f ps" [$inst getName] \
-            [expr {double($extra) / $dbu}] $slack]
-    }
-}
+set detoured [detoured_buffers $::env(ME_DETOUR)]
 if {[llength $detoured]} {
     remove_buffers [get_cells $detoured]
 }
