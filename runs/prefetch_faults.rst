@@ -81,3 +81,18 @@ passed 17 steps and listed ``bench_faults``, with none failing, in 1,651 s::
     LISTED bench_faults (206 s): run tall: a 32 x 4095 picture hangs at block (0,251) ...
     1 listed in signoff/pending
     17 passed, 0 failed
+
+Fix
+---
+
+The candidate fix went into the RTL unchanged in f0b6a29, and ``tall`` and
+``resize`` joined the bench list of the design's configuration. The sign-off
+command's lock, design, bench, coverage and mutation checks then passed on a
+clean clone (all bench items, 28 of 30 and 18 of 20 mutants, the same four
+survivors), and ``make formal`` passed with the claim check's proof widened
+to every height up to 4095 rows (25 s). A probe on the fixed RTL saw the
+cursor meet a held pair once, in ``resize`` at slot pair 3; with a 64 x 16
+picture narrowed from 288 pixels it meets slot pair 0, where mutant 23 reads
+another slot's state. The bench's new read count and run ``refetch`` (ac0438b)
+catch the mutant there, and the mutation check passed with 29 of 30. The
+layout that the fix called for is in ``top_route_4``.

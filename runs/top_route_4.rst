@@ -77,7 +77,8 @@ ec59e76, detour at placement too   -19.1       +1.4        0           +1.4     
 
 The router left no violations and no markers in each routed and ECO layout
 above. Global route overflow was 37 wires on 36 gcell edges for a11c922 and
-e20a2ab (11 for 81253d1), all cleared by detailed routing. Placed with the
+e20a2ab and 29 on 28 for ec59e76 (11 for 81253d1), all cleared by detailed
+routing. Cell area is 180,174 um2 for ec59e76 (180,967 for 81253d1). Placed with the
 rev B budgets, the top of ec59e76 reads -77.5 ps at the memory port
 (review B2; 81253d1 read -73.8).
 
