@@ -27,7 +27,7 @@ top_signoff_2, 392b91e         divot_me    GDS, sign-off   +18.4     0          
 top_signoff_3, 81253d1         divot_me    GDS, sign-off   +17.8     0           +3.4      11           0            180,967
 top_signoff_4, 81253d1         divot_me    GDS, sign-off   +17.8     0           +3.4      11           0            180,967
 prefetch_faults, 19d826f       divot_me    RTL, bench      --        --          --        --           --           --
-top_route_4, f0b6a29           divot_me    GDS             -34.7     -11,814     +1.6      --           0            --
+top_route_4, f0b6a29           divot_me    GDS             -34.7     -11,814     +1.6      17           0            --
 top_route_4, a11c922           divot_me    GDS             -29.7     -212        +5.8      37           0            --
 top_route_4, e20a2ab           divot_me    GDS             +0.1      0           +5.8      37           0            180,192
 top_route_4, ec59e76           divot_me    GDS             +1.4      0           +5.2      29           0            180,174
