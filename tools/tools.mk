@@ -25,13 +25,14 @@ define synthesize
 	  || { tail -n 30 $(basename $(6)).log; exit 1; }
 endef
 
-# $(call pnr_stage,LEVEL,STAGE,BUILD_DIR)
-# runs flow/LEVEL/STAGE.tcl with the database folder in BUILD_DIR
+# $(call pnr_stage,LEVEL,STAGE,BUILD_DIR[,LOG])
+# runs flow/LEVEL/STAGE.tcl with the database folder in BUILD_DIR; LOG names
+# the log where one stage runs several times side by side (default STAGE)
 define pnr_stage
 	mkdir -p $(3)/logs
 	BUILD_DIR=$(3) $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit \
-	  -log $(3)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
-	  || { tail -n 30 $(3)/logs/$(2).log; exit 1; }
+	  -log $(3)/logs/$(or $(4),$(2)).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
+	  || { tail -n 30 $(3)/logs/$(or $(4),$(2)).log; exit 1; }
 endef
 
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
