@@ -154,8 +154,7 @@ $(TILE_BUILD)/views/divot_tile_%.lib: export VIEW_SDC = $(TILE_BUILD)/views/divo
 $(TILE_BUILD)/views/divot_tile_%.lib: export VIEW_NAME = $*
 $(TILE_BUILD)/views/divot_tile_%.lib: export VIEW_CORNER = $(call view_corner,$*)
 $(TILE_BUILD)/views/divot_tile_%.lib: $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/views/divot_tile_views.sdc flow/tile/8_views.tcl flow/tile/abstract.tcl
-	$(call pnr_stage,tile,8_views,$(TILE_BUILD))
-	mv $(TILE_BUILD)/logs/8_views.log $(TILE_BUILD)/logs/8_views_$*.log
+	$(call pnr_stage,tile,8_views,$(TILE_BUILD),8_views_$*)
 
 $(TILE_BUILD)/views/divot_tile.lef: $(TILE_BUILD)/views/divot_tile_SS.lib
 
