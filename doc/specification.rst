@@ -1014,9 +1014,11 @@ The tree stage puts one on the first stage's gate and three on the second's, whi
 second gate's enable its setup through the repairs that follow. The ECO stage then takes one of the
 three off on the routed design, since the second stage's registers are also the ``recon_out_``
 port registers and three buffers put them 47.6 ps after the mean arrival at SS, beyond the port
-skew limit of 5% of the period (35.45 ps). A buffer more on the first stage's gate would put the
-``recon_in_`` port registers beyond that limit too (51.1 ps at SS), so the first stage keeps one.
-The worst port register then lies 30.8 ps from the mean arrival at SS, in the first stage.
+skew limit of 5% of the period (35.45 ps). It also takes the first stage's buffer off: with it, the
+``recon_in_`` port registers lay 38.9 ps after the mean arrival at SS on the layout after the
+claim cursor fix (30.8 ps on the layout before it), and the ``recon_in_`` paths have setup to
+spare (+107 ps at SS at sign-off with the buffer). The ECO stage does this after it has taken off
+the input paths' spare hold buffers, so the earlier clock adds to their hold.
 
 The tree stage's hold repair, made on estimated wires, leaves nine or ten buffers on each
 ``recon_in_`` path and 46 ps or more of hold at FF. In flat timing across the hierarchy the mean

@@ -131,7 +131,7 @@ export ME_TILE_INSERTION ?= 250
 # delay buffers on the through-bus stages' clock gates, gate and count
 export ME_THROUGH_GATE_DELAYS ?= u_through_west.u_data_gate.u_icg 1 u_through_east.u_data_gate.u_icg 3
 # and the change of each count on the routed design
-export ME_ECO_GATE_DELAYS ?= u_through_east.u_data_gate.u_icg -1
+export ME_ECO_GATE_DELAYS ?= u_through_east.u_data_gate.u_icg -1 u_through_west.u_data_gate.u_icg -1
 # the registers whose input paths give up hold buffers on the routed design,
 # down to this hold slack at FF, in ps
 export ME_ECO_INPUT_REGISTERS ?= u_through_west.out_data*

@@ -60,11 +60,14 @@ foreach name $spare {
     odb::dbNet_destroy $output
 }
 
-# A delay buffer off the second through-bus stage's clock gate. Three put
-# the recon_out port registers 47.6 ps after the mean arrival at sign-off
-# (limit 35.45). The same change made at the tree stage was taken back by
-# the repairs after it and cost 8.7 ps elsewhere, so it is made here, where
-# the placed and routed paths stay as they are.
+# Delay buffers off the through-bus stages' clock gates. Three on the second
+# stage's gate put the recon_out port registers 47.6 ps after the mean
+# arrival at sign-off, and the one on the first stage's gate put the recon_in
+# port registers 38.9 ps after it (limit 35.45). The same change made at the
+# tree stage was taken back by the repairs after it and cost 8.7 ps
+# elsewhere, so it is made here, where the placed and routed paths stay as
+# they are. It follows the hold buffers' removal, so that the first stage's
+# earlier clock adds to the hold that those paths keep.
 foreach {gate change} $::env(ME_ECO_GATE_DELAYS) {
     set inst [$block findInst $gate]
     if {$inst eq "NULL"} {
