@@ -31,9 +31,9 @@ top_route_4, f0b6a29           divot_me    GDS             -34.7     -11,814    
 top_route_4, a11c922           divot_me    GDS             -29.7     -212        +5.8      37           0            --
 top_route_4, e20a2ab           divot_me    GDS             +0.1      0           +5.8      37           0            180,192
 top_route_4, ec59e76           divot_me    GDS             +1.4      0           +5.2      29           0            180,174
-top_signoff_5, tile           divot_tile  GDS, sign-off   +57.3     0           +11.5     0            0            12,781 (60%)
-top_signoff_5, ec59e76        divot_me    GDS, sign-off   +21.4     0           +3.6      29           0            180,174
-top_signoff_5, 9ec1a25        divot_me    GDS, sign-off   +21.5     0           +5.1      29           0            180,174
+top_signoff_5, tile            divot_tile  GDS, sign-off   +57.3     0           +11.5     0            0            12,781 (60%)
+top_signoff_5, ec59e76         divot_me    GDS, sign-off   +21.4     0           +3.6      29           0            180,174
+top_signoff_5, 9ec1a25         divot_me    GDS, sign-off   +21.5     0           +5.1      29           0            180,174
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
 Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4 and top_signoff_5 is the sign-off command's; the other rows give the
