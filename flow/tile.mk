@@ -84,6 +84,16 @@ export TILE_GROUTE_DONT_USE ?= *_ASAP7_75t_SL
 export TILE_ROUTE_SETUP_LIMIT ?= 20
 export TILE_PORT_BUFFER ?= BUFx2_ASAP7_75t_$(firstword $(LAYOUT_VT))
 
+# the abstract's supply pins, cut into pieces of the top's M7 strap pitch. The
+# top's M7 straps of VDD stand at 8.1 um and those of VSS at 2.7 um, modulo
+# 10.8, from the die's west edge, and the tile columns 183.168 um apart, so
+# in the tiles' frames VDD's straps cross at 8.1 to 9.396 um modulo 10.8 and
+# VSS's at 2.7 to 3.996 um. Each net's pieces end midway along the other
+# net's band, 4.75 um from a strap of their own.
+export TILE_PIN_PIECE_PITCH ?= 10.8
+export TILE_PIN_PIECE_START_VDD ?= 3.348
+export TILE_PIN_PIECE_START_VSS ?= 8.748
+
 # fill of every threshold flavour, since a gap takes the implant of the cells beside it
 export TILE_FILL_CELLS ?= $(foreach vt,$(LAYOUT_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

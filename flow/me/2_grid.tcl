@@ -45,5 +45,43 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Each crossing of a tile's M6 supply pin with an M7 strap of its net gets one
+# via as wide as the strap. A cut of the pin's pieces under a strap would
+# leave a narrower via there, or none.
+set strap_width [expr {round(0.544 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "divot_tile"} {
+        continue
+    }
+    set outline [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        set count 0
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} {
+                    continue
+                }
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6"} {
+                    continue
+                }
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                if {$x < [$outline xMin] || $x > [$outline xMax] || $y < [$outline yMin] || $y > [$outline yMax]} {
+                    continue
+                }
+                if {[$sbox getDX] != $strap_width} {
+                    error "[$inst getName]: $net_name via at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) is [expr {double([$sbox getDX]) / $dbu}] um wide, not the strap's 0.544"
+                }
+                incr count
+            }
+        }
+        puts "grid: [$inst getName] $net_name joined by $count full M6 to M7 vias"
+        if {$count == 0} {
+            error "[$inst getName]: no M6 to M7 via on $net_name"
+        }
+    }
+}
+
 write_db $::env(BUILD_DIR)/2_grid.odb
 write_def $::env(BUILD_DIR)/2_grid.def

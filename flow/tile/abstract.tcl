@@ -59,10 +59,72 @@ foreach {name box} $obstructions {
 }
 append text "  END\n"
 
+# Supply pins: each M6 strap is given as pieces of one M7 strap pitch of the
+# top, each around one crossing of the top's M7 strap of its net, where the
+# tile's current leaves the strap. The metal is the same; a drop analysis at
+# the top, which feeds a block's current at the centre of each pin shape,
+# then takes it in at every crossing and not at the middle of each strap. The
+# pieces end under the other net's M7 straps (TILE_PIN_PIECE_START_<net>, in
+# the tile's frame), far from a via of their own net, so that the top's grid
+# joins each crossing with the same full via as before.
+proc strap_pieces {name box dbu} {
+    set pitch [expr {round($::env(TILE_PIN_PIECE_PITCH) * $dbu)}]
+    set start [expr {round($::env(TILE_PIN_PIECE_START_$name) * $dbu)}]
+    lassign $box x_low y_low x_high y_high
+    set cuts {}
+    for {set x $start} {$x < $x_high} {incr x $pitch} {
+        if {$x > $x_low} {
+            lappend cuts $x
+        }
+    }
+    set pieces {}
+    foreach left [concat $x_low $cuts] right [concat $cuts $x_high] {
+        lappend pieces [list $left $y_low $right $y_high]
+    }
+    return $pieces
+}
+
+set pin_text {}
+foreach bterm [$block getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set pin "  PIN $name\n    DIRECTION INOUT ;\n    USE $type ;\n    PORT\n      LAYER M6 ;\n"
+    set count 0
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M6"} {
+                error "supply pin $name has a shape on [[$box getTechLayer] getName], not M6"
+            }
+            set strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            foreach piece [strap_pieces $name $strap $dbu] {
+                append pin "        RECT [join [lmap value $piece {format %.3f [expr {double($value) / $dbu}]}]] ;\n"
+                incr count
+            }
+        }
+    }
+    append pin "    END\n  END $name\n"
+    dict set pin_text $name $pin
+    puts "abstract: supply pin $name in $count pieces"
+}
+
 # the written obstructions are replaced by these
 set file [open $lef.pins]
 set written [read $file]
 close $file
+
+# and the written supply pins by the pieces
+dict for {name pin} $pin_text {
+    set start [string first "  PIN $name\n" $written]
+    set end_text "  END $name\n"
+    set end [string first $end_text $written $start]
+    if {$start < 0 || $end < 0} {
+        error "no supply pin $name in $lef.pins"
+    }
+    set written [string replace $written $start [expr {$end + [string length $end_text] - 1}] $pin]
+}
 set start [string first "  OBS\n" $written]
 set end [string first "END divot_tile\n" $written]
 if {$end < 0} {
