@@ -71,6 +71,7 @@ package divot_bench_pkg;
   int reset_checks = 0;
   int reads_counted = 0;
   int pairs_followed = 0;
+  int claims_checked = 0;
   longint last_progress_cycle = 0;
 
   // list sets, by index; the bench's view of the window cache's sets

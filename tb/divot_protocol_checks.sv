@@ -61,6 +61,33 @@ module divot_protocol_checks (
   int          open_last[16];
   logic [39:0] open_address[16];
 
+  // slot-pair check state
+  typedef struct {
+    int     block_x;
+    int     block_y;
+    int     width;
+    int     picture;
+    longint accepted;
+    longint last_row;
+  } flight_t;
+
+  typedef struct {
+    longint      cycle;
+    int          buffer;
+    int          pair;
+    logic [39:0] address;
+  } claim_burst_t;
+
+  bit           lanes_known = 0;
+  bit           lane_lost[16];
+  int           lane_pair[16];
+  int           lane_band[16];
+  flight_t      flights[$];
+  claim_burst_t recent_bursts[$];
+  bit           result_seen = 0;
+  bit           ready_steady = 0;
+  int           quiet_edges = 0;
+
   function automatic int last_band();
     return (span_height - 1) / 8;
   endfunction
@@ -182,6 +209,7 @@ module divot_protocol_checks (
     int key;
     int column;
     int band;
+    int pair;
     if (!span_in_order)
       return;
     column = tile % picture_pairs();
@@ -197,6 +225,93 @@ module divot_protocol_checks (
                      span_start, covering_pairs(band)));
     if (held_known)
       follow_pair(address, buffer, column, band);
+    pair = follow_lane(buffer, column, band);
+    if (pair >= 0)
+      check_burst('{cycle: cycle, buffer: buffer, pair: pair, address: address});
+  endfunction
+
+  // lane order
+  function automatic void start_lanes();
+    for (int buffer = 0; buffer < 16; buffer++) begin
+      lane_lost[buffer] = 0;
+      lane_pair[buffer] = 0;
+      lane_band[buffer] = 0;
+    end
+    lanes_known = 1;
+  endfunction
+
+  // From a list switch at a constant size each lane fetches every pair of its picture once, in
+  // the order of the running pair index and band by band from the top, so a buffer's next burst
+  // names its pair. A burst out of that order stops the slot-pair check for that buffer instead.
+  function automatic int follow_lane(int buffer, int column, int band);
+    int pairs;
+    int pair;
+    pairs = span_width / 32;
+    if (!lanes_known || span_resized || lane_lost[buffer] || pairs == 0)
+      return -1;
+    pair = lane_pair[buffer];
+    if (pair / pairs >= block_rows() || column != pair % pairs || band != lane_band[buffer]) begin
+      lane_lost[buffer] = 1;
+      return -1;
+    end
+    if (band < pair_last_band(pair / pairs)) begin
+      lane_band[buffer] = band + 1;
+    end else begin
+      lane_pair[buffer] = pair + 1;
+      lane_band[buffer] = pair_first_band((pair + 1) / pairs);
+    end
+    return pair;
+  endfunction
+
+  // pass against burst
+  function automatic void check_pass(flight_t flight, claim_burst_t burst, longint leaves);
+    int pairs;
+    int center;
+    string bound;
+    pairs = flight.width / 32;
+    center = flight.block_x / 2;
+    if (flight.picture != starts_seen || flight.width != span_width || pairs == 0)
+      return;
+    bound = (leaves < 0) ? "its last row not yet taken"
+                         : $sformatf("its results enter the merge at edge %0d or later", leaves);
+
+    // the slot mask comes from the accepted position, so all seven searched pairs count
+    for (int column = center - 3; column <= center + 3; column++) begin
+      int held;
+      if (column < 0 || column >= pairs)
+        continue;
+      held = flight.block_y * pairs + column;
+      if (held % 8 == burst.pair % 8 && held != burst.pair)
+        fail($sformatf("tile %0d buffer %0d burst %h of pair %0d in block row %0d taken for slot pair %0d at edge %0d, while the pass at block (%0d,%0d), which reads pair %0d of block row %0d from that slot pair, was in flight (%s)",
+                       refill_tile(burst.buffer), burst.buffer, burst.address, burst.pair % pairs,
+                       burst.pair / pairs, burst.pair % 8, burst.cycle, flight.block_x,
+                       flight.block_y, column, flight.block_y, bound));
+    end
+  endfunction
+
+  // A pass's best_ results enter the merge input register no sooner than 14 edges after the edge
+  // that takes its last row (Divot-ME specification, Latency). A burst taken at that edge still
+  // fails, since m_axi_arvalid changes only at an edge, so its claim came while the pass was in
+  // flight.
+  function automatic void check_burst(claim_burst_t burst);
+    recent_bursts.push_back(burst);
+    while (recent_bursts[0].cycle < cycle - 64)
+      void'(recent_bursts.pop_front());
+    foreach (flights[f])
+      if (flights[f].accepted < burst.cycle
+          && (flights[f].last_row < 0 || burst.cycle <= flights[f].last_row + 14))
+        check_pass(flights[f], burst, (flights[f].last_row < 0) ? -1 : flights[f].last_row + 14);
+    claims_checked++;
+  endfunction
+
+  // later bursts, once the result shows when the pass left
+  function automatic void check_late_bursts(longint leaves);
+    if (flights.size() == 0 || flights[0].last_row < 0)
+      return;
+    foreach (recent_bursts[b])
+      if (recent_bursts[b].cycle > flights[0].last_row + 14 && recent_bursts[b].cycle <= leaves
+          && recent_bursts[b].cycle > flights[0].accepted)
+        check_pass(flights[0], recent_bursts[b], leaves);
   endfunction
 
   // At a PIC_SIZE change after a whole picture in raster order, slot pair R mod 8 holds pair R
@@ -206,6 +321,7 @@ module divot_protocol_checks (
     int pairs;
     int last;
     close_pairs();
+    lanes_known = 0;
     pairs = span_width / 32;
     last = (span_height + 15) / 16 - 1;
     if (span_set >= 0 && span_in_order && !span_resized && starts_seen == picture_starts && pairs > 0
@@ -245,6 +361,12 @@ module divot_protocol_checks (
       span_resized = 0;
       starts_seen = picture_starts;
       owed_beats = 0;
+      lanes_known = 0;
+      flights.delete();
+      recent_bursts.delete();
+      result_seen = 0;
+      ready_steady = 0;
+      quiet_edges = 0;
     end else begin
       if (starts_seen != picture_starts && owed_beats == 0) begin
         close_pairs();
@@ -255,6 +377,7 @@ module divot_protocol_checks (
         span_in_order = picture_in_order;
         span_resized = 0;
         starts_seen = picture_starts;
+        start_lanes();
       end
       if (starts_seen == picture_starts && !picture_in_order)
         span_in_order = 0;
@@ -320,6 +443,48 @@ module divot_protocol_checks (
       // result held until taken
       if (!core_in_reset && result_waiting && (res_valid !== 1'b1 || res_fields !== waiting_fields))
         fail("res_valid or a result field changed before res_ready");
+    end
+
+    // passes in flight
+    if (cb_valid && cb_ready && !core_in_reset) begin
+
+      // a block is accepted by the edge that takes its fourth row (Divot-ME interface, Current block)
+      if (rows_in_block == 3 && accepted_queue.size() > 0) begin
+        flight_t flight;
+        pending_block_t newest;
+        newest = accepted_queue[accepted_queue.size() - 1].pending;
+        flight.block_x = newest.block.block_x;
+        flight.block_y = newest.block.block_y;
+        flight.width = newest.cfg.width;
+        flight.picture = picture_starts;
+        flight.accepted = cycle;
+        flight.last_row = -1;
+        flights.push_back(flight);
+      end
+      if (cb_last && rows_in_block == 15 && flights.size() > 0)
+        flights[flights.size() - 1].last_row = cycle;
+    end
+
+    // results in acceptance order
+    if (!core_in_reset) begin
+
+      // Only a result that finds the queue empty rises on res_valid 2 edges after its pass left,
+      // so the later bound is taken only after two quiet edges with res_ready high throughout.
+      if (res_valid === 1'b1 && !result_seen) begin
+        result_seen = 1;
+
+        // res_valid rose at the edge before this one
+        if (ready_steady && quiet_edges >= 2)
+          check_late_bursts(cycle - 3);
+        ready_steady = 1;
+      end
+      if (res_valid === 1'b1 && res_ready === 1'b1) begin
+        result_seen = 0;
+        if (flights.size() > 0)
+          void'(flights.pop_front());
+      end
+      ready_steady = ready_steady && res_ready === 1'b1;
+      quiet_edges = (res_valid === 1'b1) ? 0 : quiet_edges + 1;
     end
 
     if (cb_valid && cb_ready && !core_in_reset)

@@ -638,6 +638,8 @@ module divot_tb;
              test_name, row_messages_sent, ahb_transfers, through_beats_checked, reset_checks);
     $display("RUN %s: %0d reads counted against the pairs that cover them, %0d pairs followed after a PIC_SIZE change",
              test_name, reads_counted, pairs_followed);
+    $display("RUN %s: %0d bursts checked against the passes in flight that read their slot pair",
+             test_name, claims_checked);
     foreach (checked[c])
       $display("CHECKED %s", checked[c]);
     if (errors == 0) begin
