@@ -72,6 +72,9 @@ package divot_bench_pkg;
   int reads_counted = 0;
   int pairs_followed = 0;
   int claims_checked = 0;
+  int idle_moves = 0;
+  int slot_entries_covered = 0;
+  bit slot_entry_seen[8][8];
   longint last_progress_cycle = 0;
 
   // list sets, by index; the bench's view of the window cache's sets

@@ -6,7 +6,10 @@ module divot_protocol_checks (
   input wire         hresetn,
   input wire         cb_valid,
   input wire         cb_ready,
+  input wire         cb_first,
   input wire         cb_last,
+  input wire [7:0]   cb_block_x,
+  input wire [7:0]   cb_block_y,
   input wire         res_valid,
   input wire         res_ready,
   input wire [95:0]  res_fields,
@@ -67,6 +70,7 @@ module divot_protocol_checks (
     int     block_y;
     int     width;
     int     picture;
+    int     entry;
     longint accepted;
     longint last_row;
   } flight_t;
@@ -87,6 +91,9 @@ module divot_protocol_checks (
   bit           result_seen = 0;
   bit           ready_steady = 0;
   int           quiet_edges = 0;
+  int           passes_accepted = 0;
+  int           port_block_x = -1;
+  int           port_block_y = -1;
 
   function automatic int last_band();
     return (span_height - 1) / 8;
@@ -304,6 +311,51 @@ module divot_protocol_checks (
     claims_checked++;
   endfunction
 
+  // reader of a claimed slot pair
+  function automatic bit reads_slot(flight_t flight, int pair);
+    int pairs;
+    int center;
+    pairs = flight.width / 32;
+    center = flight.block_x / 2;
+    if (flight.picture != starts_seen || flight.width != span_width || pairs == 0)
+      return 0;
+    for (int column = center - 3; column <= center + 3; column++)
+      if (column >= 0 && column < pairs && (flight.block_y * pairs + column) % 8 == pair % 8
+          && flight.block_y * pairs + column != pair)
+        return 1;
+    return 0;
+  endfunction
+
+  // A move of the window by one pair lets the claim cursor take the new landing pair into the
+  // slot pair of the pair just left. With the memory port idle, its first burst can come before
+  // the last pass that reads that slot pair leaves, so the move is counted with the queue entry
+  // (acceptance count since the core reset, modulo 8) of that pass when it is the only one.
+  function automatic void note_move(int block_x, int block_y);
+    int pairs;
+    int landing;
+    int readers;
+    int entry;
+    pairs = span_width / 32;
+    if (!lanes_known || span_resized || pairs == 0 || owed_beats != 0 || m_axi_arvalid === 1'b1)
+      return;
+    idle_moves++;
+    landing = block_y * pairs + block_x / 2 + 4;
+    if (landing / pairs >= block_rows())
+      return;
+    readers = 0;
+    entry = 0;
+    foreach (flights[f])
+      if ((flights[f].last_row < 0 || cycle <= flights[f].last_row + 14)
+          && reads_slot(flights[f], landing)) begin
+        readers++;
+        entry = flights[f].entry;
+      end
+    if (readers == 1 && !slot_entry_seen[landing % 8][entry]) begin
+      slot_entry_seen[landing % 8][entry] = 1;
+      slot_entries_covered++;
+    end
+  endfunction
+
   // later bursts, once the result shows when the pass left
   function automatic void check_late_bursts(longint leaves);
     if (flights.size() == 0 || flights[0].last_row < 0)
@@ -367,6 +419,9 @@ module divot_protocol_checks (
       result_seen = 0;
       ready_steady = 0;
       quiet_edges = 0;
+      passes_accepted = 0;
+      port_block_x = -1;
+      port_block_y = -1;
     end else begin
       if (starts_seen != picture_starts && owed_beats == 0) begin
         close_pairs();
@@ -448,6 +503,16 @@ module divot_protocol_checks (
     // passes in flight
     if (cb_valid && cb_ready && !core_in_reset) begin
 
+      // window moves in raster order
+      if (rows_in_block == 0 && cb_first) begin
+        if ((cb_block_y == port_block_y && cb_block_x == port_block_x + 1 && cb_block_x % 2 == 0)
+            || (cb_block_y == port_block_y + 1 && cb_block_x == 0
+                && port_block_x == span_width / 16 - 1))
+          note_move(cb_block_x, cb_block_y);
+        port_block_x = cb_block_x;
+        port_block_y = cb_block_y;
+      end
+
       // a block is accepted by the edge that takes its fourth row (Divot-ME interface, Current block)
       if (rows_in_block == 3 && accepted_queue.size() > 0) begin
         flight_t flight;
@@ -457,9 +522,11 @@ module divot_protocol_checks (
         flight.block_y = newest.block.block_y;
         flight.width = newest.cfg.width;
         flight.picture = picture_starts;
+        flight.entry = passes_accepted % 8;
         flight.accepted = cycle;
         flight.last_row = -1;
         flights.push_back(flight);
+        passes_accepted++;
       end
       if (cb_last && rows_in_block == 15 && flights.size() > 0)
         flights[flights.size() - 1].last_row = cycle;

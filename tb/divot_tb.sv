@@ -234,7 +234,10 @@ module divot_tb;
     .hresetn       (hresetn),
     .cb_valid      (cb_valid),
     .cb_ready      (cb_ready),
+    .cb_first      (cb_first),
     .cb_last       (cb_last),
+    .cb_block_x    (cb_block_x),
+    .cb_block_y    (cb_block_y),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_fields    ({12'd0, res_l0_valid, res_l1_valid, res_l0_mv_x, res_l0_mv_y, res_l1_mv_x,
@@ -640,6 +643,8 @@ module divot_tb;
              test_name, reads_counted, pairs_followed);
     $display("RUN %s: %0d bursts checked against the passes in flight that read their slot pair",
              test_name, claims_checked);
+    $display("RUN %s: %0d window moves with the memory port idle, %0d of 64 pairs of claimed slot pair and queue entry of its one reader in flight",
+             test_name, idle_moves, slot_entries_covered);
     foreach (checked[c])
       $display("CHECKED %s", checked[c]);
     if (errors == 0) begin
@@ -1045,6 +1050,7 @@ module divot_tb;
   // backpressure everywhere and a varying number of passes a position
   task automatic test_backpressure();
     int set_index;
+    int move_set;
     set_index = add_set(backpressure_lists());
     configure(224, 48, 5, 8);
     store_set_pictures(set_index);
@@ -1104,6 +1110,48 @@ module divot_tb;
       wait_drained();
     end
     checked.push_back("backpressure: each tile alone refilled at the full port rate, landing credits limit rready");
+
+    // window moves with the memory port idle
+    move_set = add_set(workload_lists());
+    memory_latency = 20;
+    configure(352, 144, 5, 8);
+    store_set_pictures(move_set);
+    write_lists(move_set);
+    commit(move_set);
+    push_idle_moves(move_set);
+    wait_drained();
+    if (slot_entries_covered < 64)
+      fail($sformatf("backpressure: only %0d of 64 pairs of slot pair and queue entry met a window move with the memory port idle",
+                     slot_entries_covered));
+    checked.push_back($sformatf("backpressure: 352x144 picture, %0d window moves with the memory port idle, each second block of a center pair after a gap",
+                                idle_moves));
+    checked.push_back("backpressure: the claimed slot pair and the queue entry of its one reader in flight in all 64 pairs");
+  endtask
+
+  // The second block of each center pair waits out the landing pair's refill, eight bursts of
+  // eight beats in each tile at one beat a cycle (half a beat for a lone tile), and the next block
+  // follows it at once, so the window moves with the memory port idle. A second pass at the first
+  // block of each row moves the queue entry on by one from row to row, and with 11 pairs a row
+  // every block row meets all eight slot pairs.
+  task automatic push_idle_moves(int set_index);
+    picture_t pictures[$];
+    int refill_cycles;
+    int idle_gap;
+    bit start;
+    collect_pictures(list_sets[set_index], pictures);
+    refill_cycles = 64 * ((pictures.size() > 2) ? pictures.size() : 2);
+    idle_gap = refill_cycles + memory_latency + 200;
+    start = 1;
+    for (int block_y = 0; block_y < (current_cfg.height + 15) / 16; block_y++)
+      for (int block_x = 0; block_x < current_cfg.width / 16; block_x++)
+        for (int pass = 0; pass < ((block_x == 0) ? 2 : 1); pass++) begin
+          pending_block_t pending;
+          pending = make_block(block_x, block_y, start, set_index, 0);
+          if (block_x % 2 == 1)
+            pending.gap[0] = idle_gap;
+          push_block(pending);
+          start = 0;
+        end
   endtask
 
   // through-bus
