@@ -52,9 +52,9 @@ check_logic_models := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_R
 check_sram_model := $(CHECK_PLATFORM)/verilog/fakeram_256x128.v
 
 .PHONY: checks check-scan-tile check-scan-me check-reset check-flat check-clock check-slvt check-utilization \
-  check-ir check-selftest
+  check-selftest
 
-checks: check-scan-tile check-scan-me check-reset check-flat check-clock check-slvt check-utilization check-ir
+checks: check-scan-tile check-scan-me check-reset check-flat check-clock check-slvt check-utilization
 
 # runs a check into its log and shows only the figures and the verdict
 # $(call check_run,LOG,COMMAND)
@@ -212,27 +212,6 @@ check-clock: flat-session-func-SS
 	$(call check_run,$(CHECK_BUILD)/clock/clock.log,python3 checks/clock_spread.py \
 	  --arrivals $(CHECK_BUILD)/flat/arrivals.tsv --skew $(CHECK_SKEW_PS) --insertion $(CHECK_INSERTION_PS))
 
-# The top's static drop with each tile's current spread over the crossings of
-# the top's M7 straps with the tile's M6 supply straps, in the open grid
-# solver that sign-off uses, which takes a tile's whole current at one node.
-# The limit is the top's share of the specification's 2.5%.
-CHECK_IR_LIMIT_PCT ?= 1.5
-CHECK_IR_VOLTS ?= 0.7
-CHECK_IR_TILE_SCALE ?= 1
-CHECK_IR_SOURCES ?= signoff/divot_me_sources.toml
-
-# $(call check_ir,NET,FOLDER,TILE_SCALE)
-check_ir = CHECK_IR_NET=$(1) CHECK_IR_OUT=$(2) CHECK_IR_VOLTS=$(CHECK_IR_VOLTS) CHECK_IR_LIMIT_PCT=$(CHECK_IR_LIMIT_PCT) \
-  CHECK_IR_TILE_SCALE=$(if $(3),$(3),$(CHECK_IR_TILE_SCALE)) CHECK_IR_RC=$(CHECK_PLATFORM)/setRC.tcl \
-  CHECK_LEF_FILES='$(CHECK_LEF_FILES) $(CHECK_TILE_LEF)' CHECK_IR_DEF=$(CHECK_ME_DEF) \
-  CHECK_IR_POWER=$(CHECK_ME_SIGNOFF)/power/instances.tsv CHECK_IR_SOURCES=$(CHECK_IR_SOURCES) \
-  CHECK_IR_TILE_MW=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-  $(CHECK_TILE_SIGNOFF)/report.json) openroad -no_splash -exit checks/ir_tiles.tcl
-
-check-ir:
-	$(call check_run,$(CHECK_BUILD)/ir/VDD.log,$(call check_ir,VDD,$(CHECK_BUILD)/ir))
-	$(call check_run,$(CHECK_BUILD)/ir/VSS.log,$(call check_ir,VSS,$(CHECK_BUILD)/ir))
-
 # every check must fail once on a bad input, and on a missing one
 selftest := $(CHECK_BUILD)/selftest
 
@@ -267,10 +246,9 @@ check_cross_feed = awk -v target=$(1) -v source=$(2) -v module=$(6) \
     $$0 = substr($$0, 1, at + 2) net substr(rest, index(rest, ")")); inside = 0; fed = 1 } \
   { print } END { if (!fed) exit 1 }' $(4)/chains.txt $(4)/$(5).v $(4)/$(5).v > $(3)/$(5).v
 
-.PHONY: selftest-slvt selftest-utilization selftest-scan selftest-scan-me selftest-reset selftest-flat selftest-clock \
-  selftest-ir
+.PHONY: selftest-slvt selftest-utilization selftest-scan selftest-scan-me selftest-reset selftest-flat selftest-clock
 check-selftest: selftest-slvt selftest-utilization selftest-scan selftest-scan-me selftest-reset selftest-flat \
-  selftest-clock selftest-ir
+  selftest-clock
 
 selftest-slvt:
 	mkdir -p $(selftest)
@@ -356,8 +334,3 @@ selftest-clock:
 	  $(CHECK_BUILD)/flat/arrivals.tsv > $(selftest)/late_register.tsv
 	$(call check_must_fail,$(selftest)/clock_late.log,FAIL clock: clk,python3 checks/clock_spread.py \
 	  --arrivals $(selftest)/late_register.tsv --skew $(CHECK_SKEW_PS) --insertion $(CHECK_INSERTION_PS))
-
-# eight times the tiles' current must break the limit
-selftest-ir:
-	mkdir -p $(selftest)/ir
-	$(call check_must_fail,$(selftest)/ir_heavy.log,FAIL ir VDD,$(call check_ir,VDD,$(selftest)/ir,8))

@@ -1064,11 +1064,14 @@ and 1.016% on VSS against the 1.0% limit (``runs/tile_route_1.rst``). At 4.32 um
 within its limit in every later sign-off run.
 
 A tile's current enters the top's grid at every crossing of a top M7 strap with one of the tile's
-M6 supply straps, 192 crossings for each net. The sign-off command's grid solver takes each tile's
-whole current (62.28 mW, 89 mA) at one node of its supply pin instead, which reads about 6.4% there
-and no layout can feed. The project's own check therefore spreads each tile's power evenly over its
-192 crossings, gives the spine's cells their power from the sign-off run, and solves the same
-open grid solver from the same source points. The top's share is judged by that check.
+M6 supply straps, 192 crossings for each net. The drop analysis of the top feeds a block's current
+at the centre of each shape of its supply pin. The tile's abstract therefore gives each M6 strap
+as 17 pieces of the top's 10.8 um M7 pitch, each around one crossing of an M7 strap of its net. In
+the tile's frame the top's VDD straps cross at 8.1 to 9.4 um (modulo 10.8) and its VSS straps at
+2.7 to 4.0 um, because the columns stand 183.168 um apart. The VDD pieces end at 3.348 um and the
+VSS pieces at 8.748 um (modulo 10.8), under the other net's straps, so every crossing still gets a
+via as wide as the strap. The grid stage of the top fails if one does not. With each strap given
+as one shape, the analysis took each tile's 89 mA at the middle of its straps and read 6.4%.
 
 
 Layout status
