@@ -1077,10 +1077,9 @@ as one shape, the analysis took each tile's 89 mA at the middle of its straps an
 Layout status
 =============
 
-Both levels are routed to GDS on the frozen RTL and have been through whole sign-off runs
-(the tile in ``runs/top_signoff_2.rst``, the top in ``runs/top_signoff_4.rst``). The tile gives SIGNOFF PASS, and the top
-SIGNOFF OPEN with 29 checks passed. The top's run is summarized below;
-its setup and hold figures rest on the tile's timing views and on the SRAM's typical-only view,
+Both levels are routed to GDS and have been through whole sign-off runs, the tile in
+``runs/top_signoff_5.rst`` and the top in ``runs/top_signoff_6.rst``. Both give SIGNOFF PASS. The
+top's setup and hold figures rest on the tile's timing views and on the SRAM's typical-only view,
 and are estimates to that extent.
 
 .. list-table::
@@ -1092,31 +1091,28 @@ and are estimates to that extent.
      - Top
    * - setup slack, SS (sign-off)
      - +57.3 ps
-     - +17.8 ps
+     - +21.5 ps
    * - hold slack (sign-off)
      - +11.5 ps
-     - +3.4 ps (FF), +12.7 ps (SS)
+     - +5.1 ps (FF), +13.2 ps (SS)
    * - port skew of the clk port registers, SS (sign-off)
      - within limit
-     - 30.8 ps (limit 35.45 ps)
+     - 29.0 ps (limit 35.45 ps)
    * - flat setup and hold across the hierarchy (own check)
      -
-     - +17.8 ps (SS), +3.4 ps (FF)
-   * - static drop, VDD and VSS
-     - within 1.0% (sign-off)
-     - 1.27% and 1.22% (own check, tiles' current spread)
+     - +0.9 ps (SS), +5.1 ps (FF)
+   * - static drop, VDD and VSS (sign-off)
+     - within 1.0%
+     - 1.21% and 1.11% (limit 1.5%)
    * - power, TT, sustained workload (sign-off)
      - 62.28 mW
-     - 563.69 mW, tiles included
+     - 558.19 mW, tiles included
    * - synthesized cells
      - 33,911
-     - 38,168
+     - 37,682
 
-The top's layout is the routed design with the ECO stage's changes (see Clock tree). Its run leaves
-one item open, the static drop as the command's solver reads it, with each tile's whole current at
-one node (see Power grid). The project's own check of the drop, with that current spread, reads
-1.27% on VDD and 1.22% on VSS. The open item stands in the sign-off configuration's list of open
-items with its figure.
+The top's layout is the routed design with the ECO stage's changes (see Clock tree), and the
+configuration's list of open items is empty.
 
 
 Rev B ECO
