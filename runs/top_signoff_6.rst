@@ -145,4 +145,25 @@ The landing checks passed on a clean clone of f3bea90 with an empty HOME
 (``.ci/run``): 17 passed, 0 failed, 0 listed, in 21 min 11 s, beside the
 own checks.
 
+Whole run on the final bench
+----------------------------
+
+``signoff run signoff/divot_me.toml -j 8 --record`` ran again on 0d16807,
+whose RTL and layout are those above and whose bench is that of cea3b77. It
+took 2 h 4 min::
+
+    PASS  lock, rebuilt, size, structure, design, equiv, bench (16 of 16), coverage, placement, gatesim (24 of 24), rtl
+    PASS  mutants      2 of 2 items passed, 742 s
+    PASS  grid, macros, crossings, electrical (13 of 13), parasitics, slack (36 of 36), corners, power, lvs, drc
+    PASS  clocks (16 of 16), exceptions, sdc, constrained, routing, levels, goals
+    PASS  ir           2 of 2 items passed, 7162 s
+    SIGNOFF PASS divot_me: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its figures equal those of the first whole run (setup +21.5 ps, hold
++5.1 ps, port skew 29.0 ps, slew 58.69 ps, 558.2 mW, drop 1.21% and 1.11%,
+coverage 99.76% and 99.59%), but for the mutation check, which now catches
+30 of 30 in its main draw and 18 of 20 in control logic (survivors 95 and
+105, both proved). The gate-level runs of the bench, the new
+``backpressure`` step included, pass on both netlists.
+
 Not run again: the rev B ECO, which has not started.
