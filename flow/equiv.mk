@@ -14,7 +14,7 @@ ME_EQUIV_NETLIST = $(ME_BUILD)/$(ME_EQUIV_STAGE).v
 # without an answer
 ME_EQUIV_SYNTHESIS = $(EQUIV_BUILD)/me_synthesis
 
-.PHONY: tile-equiv me-equiv equiv-selftest
+.PHONY: tile-equiv me-equiv me-revb-equiv equiv-selftest
 
 tile-equiv: $(TILE_BUILD)/$(TILE_EQUIV_STAGE).odb
 	$(call prove_netlist,divot_tile,$(TILE_RTL),$(TILE_EQUIV_NETLIST),$(EQUIV_BUILD)/tile,$(SLOW_LIB_FILES),clk,)
@@ -25,6 +25,10 @@ $(ME_EQUIV_SYNTHESIS)/netlist.v: $(ME_NETLIST) tools/equiv/stages.tcl
 
 me-equiv: $(ME_BUILD)/$(ME_EQUIV_STAGE).odb $(ME_EQUIV_SYNTHESIS)/netlist.v
 	$(call prove_netlist,divot_me,$(ME_RTL),$(ME_EQUIV_NETLIST),$(EQUIV_BUILD)/me,$(ME_SLOW_LIB_FILES) $(ME_TILE_LIB),clk hclk,,$(ME_EQUIV_SYNTHESIS)/stages,u_tile*/scan_in=8)
+
+# the rev B ECO's netlist against the same RTL
+me-revb-equiv: $(ME_BUILD)/8_revb.odb $(ME_EQUIV_SYNTHESIS)/netlist.v
+	$(call prove_netlist,divot_me,$(ME_RTL),$(ME_BUILD)/8_revb.v,$(EQUIV_BUILD)/me_revb,$(ME_SLOW_LIB_FILES) $(ME_TILE_LIB),clk hclk,,$(ME_EQUIV_SYNTHESIS)/stages,u_tile*/scan_in=8)
 
 # the proof must fail on the routed tile with its first XOR gate made an XNOR
 equiv-selftest: $(TILE_BUILD)/$(TILE_EQUIV_STAGE).odb

@@ -54,6 +54,17 @@ eco_clean() {
   [ "$violations" -eq 0 ] && [ "$markers" -eq 0 ]
 }
 
+# the markers that the routed repair of the rev B ECO left
+markers_clean() {
+  local report=$1
+  [ -f "$report" ] || { echo "no report $report"; return 1; }
+  cat "$report"
+  local markers
+  markers=$(awk '/^router markers left after the routed repair/ { print $NF }' "$report")
+  [ -n "$markers" ] || { echo "no router figure in $report"; return 1; }
+  [ "$markers" -eq 0 ]
+}
+
 slack_met() {
   local report=$1 kind=$2
   local slack
@@ -82,6 +93,13 @@ step me_hold slack_met build/me/reports/eco_timing.rpt min
 step me_floorplan make me-check
 step me_early signoff run signoff/divot_me.toml --early build/me/4_place.def --out build/signoff/landing_early_me
 step me_equiv make me-equiv
+
+step me_revb_flow make me-revb-eco
+step me_revb_eco_drc eco_clean build/me/reports/revb/eco_route.rpt
+step me_revb_routed_drc markers_clean build/me/reports/revb/eco_routed.rpt
+step me_revb_setup slack_met build/me/reports/revb/timing.rpt max
+step me_revb_hold slack_met build/me/reports/revb/timing.rpt min
+step me_revb_equiv make me-revb-equiv
 
 echo "$listed listed in signoff/pending"
 echo "$passed passed, $failed failed"

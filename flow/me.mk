@@ -142,6 +142,13 @@ export ME_ECO_INPUT_HOLD_MARGIN ?= 20
 export ME_DETOUR ?= 40
 export ME_HOLD_MARGIN ?= 5
 
+# rev B ECO: the memory port's pins in this band (um) at the middle of the
+# east edge, each port's buffer this far (um) inside the edge, and a
+# repeater this far (um) off the new way taken out
+export ME_REVB_PIN_BAND ?= 30
+export ME_REVB_BUFFER_DEPTH ?= 2
+export ME_DETOUR_REVB ?= 20
+
 # routing settings
 export ME_SIGNAL_LAYERS ?= M2-M7
 export ME_CLOCK_LAYERS ?= M4-M7
@@ -155,6 +162,7 @@ ME_TILE_GDS ?= build/tile/divot_tile.gds
 ME_GDS_FILES := $(foreach vt,$(ME_LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ME_TILE_GDS)
 
 .PHONY: me me-synth me-floorplan me-grid me-pins me-place me-timing me-cts me-groute me-route me-eco me-gds me-picture
+.PHONY: me-revb me-revb-eco me-revb-gds
 
 me: me-grid me-timing me-gds me-picture
 me-synth: $(ME_NETLIST)
@@ -169,6 +177,9 @@ me-route: $(ME_BUILD)/6_route.odb
 me-eco: $(ME_BUILD)/7_eco.odb
 me-gds: $(ME_BUILD)/divot_me.gds
 me-picture: $(ME_BUILD)/reports/4_place.png $(ME_BUILD)/reports/me_routed.png
+me-revb: me-revb-gds $(ME_BUILD)/reports/me_routed_revb.png
+me-revb-eco: $(ME_BUILD)/8_revb.odb
+me-revb-gds: $(ME_BUILD)/divot_me_revb.gds
 
 # the port budgets count from the mean clock arrival, so synthesis charges
 # the ports no clock tree
@@ -252,3 +263,24 @@ $(ME_BUILD)/reports/me_routed.png: $(ME_BUILD)/7_eco.odb flow/me/picture.tcl
 	BUILD_DIR=$(ME_BUILD) ME_PICTURE_STAGE=7_eco ME_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/me/picture.tcl > $(ME_BUILD)/logs/picture_7_eco.log 2>&1 \
 	  || { tail -n 30 $(ME_BUILD)/logs/picture_7_eco.log; exit 1; }
+
+# rev B: the memory port moved to the middle of the east edge by an ECO on
+# the routed rev A top, timed with the rev B port budgets
+$(ME_BUILD)/8_revb.odb: private export DIVOT_REVISION = B
+$(ME_BUILD)/8_revb.odb: $(ME_BUILD)/7_eco.odb flow/me/8_revb.tcl flow/me/load.tcl \
+  $(FLOW_HOOKS)/eco_open.tcl $(FLOW_HOOKS)/eco_close.tcl $(FLOW_HOOKS)/eco_repair.tcl \
+  $(FLOW_HOOKS)/eco_routed.tcl
+	mkdir -p $(ME_BUILD)/reports
+	$(call pnr_stage,me,8_revb,$(ME_BUILD))
+
+$(ME_BUILD)/divot_me_revb.gds: $(ME_BUILD)/8_revb.odb $(ME_TILE_GDS) flow/tile/7_gds.py
+	GDS_TOP=divot_me GDS_DEF=$(ME_BUILD)/8_revb.def GDS_OUT=$@ GDS_CELL_FILES='$(ME_GDS_FILES)' \
+	  LEF_FILES='$(ME_LEF_FILES) $(ME_TILE_LEF)' GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -r flow/tile/7_gds.py > $(ME_BUILD)/logs/8_revb_gds.log 2>&1 \
+	  || { tail -n 30 $(ME_BUILD)/logs/8_revb_gds.log; exit 1; }
+
+$(ME_BUILD)/reports/me_routed_revb.png: $(ME_BUILD)/8_revb.odb flow/me/picture.tcl
+	mkdir -p $(ME_BUILD)/reports
+	BUILD_DIR=$(ME_BUILD) ME_PICTURE_STAGE=8_revb ME_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/me/picture.tcl > $(ME_BUILD)/logs/picture_8_revb.log 2>&1 \
+	  || { tail -n 30 $(ME_BUILD)/logs/picture_8_revb.log; exit 1; }
