@@ -9,6 +9,7 @@ SOURCE_DATES := $(shell flow/keep_dates.sh)
 
 include flow/tile.mk
 include flow/me.mk
+include flow/handoff.mk
 include flow/equiv.mk
 -include model/model.mk
 -include checks/checks.mk
