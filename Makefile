@@ -18,9 +18,9 @@ include flow/equiv.mk
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all lint bench early early-tile early-me signoff signoff-tile signoff-me
+.PHONY: all lint bench early early-tile early-me signoff signoff-tile signoff-me signoff-me-revb
 
-all: tile-views me
+all: tile-views me me-revb me-views me-revb-views
 
 # RTL lint of the whole block
 lint:
@@ -44,11 +44,13 @@ early-me: $(ME_BUILD)/4_place.def
 # whole sign-off, the tile first since the top reads its run, then the
 # project's own checks, which read both runs; every step runs, and make fails
 # at the end if one failed
-signoff: tile-gds tile-views me
+signoff: tile-gds tile-views me me-revb
 	status=0; \
 	signoff run signoff/divot_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/divot_tile || status=1; \
 	signoff run signoff/divot_me.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/divot_me || status=1; \
+	signoff run signoff/divot_me_revb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/divot_me_revb || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) checks-revb || status=1; \
 	exit $$status
 
 signoff-tile: tile-gds tile-views
@@ -56,6 +58,9 @@ signoff-tile: tile-gds tile-views
 
 signoff-me: me
 	signoff run signoff/divot_me.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/divot_me
+
+signoff-me-revb: me-revb
+	signoff run signoff/divot_me_revb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/divot_me_revb
 
 # the landing checks that CI runs (README, Testing)
 .PHONY: landing

@@ -212,6 +212,15 @@ check-clock: flat-session-func-SS
 	$(call check_run,$(CHECK_BUILD)/clock/clock.log,python3 checks/clock_spread.py \
 	  --arrivals $(CHECK_BUILD)/flat/arrivals.tsv --skew $(CHECK_SKEW_PS) --insertion $(CHECK_INSERTION_PS))
 
+# the rev B top: the checks that read the top's layout, on the ECO's layout
+# and the rev B sign-off run, with the rev B budgets
+checks_revb_settings = CHECK_BUILD=$(CHECK_BUILD)/revb CHECK_ME_DEF=$(CHECK_ME_BUILD)/8_revb.def \
+  CHECK_ME_SIGNOFF=build/signoff/divot_me_revb CHECK_REVISION=B
+.PHONY: checks-revb
+checks-revb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-scan-me check-flat check-clock \
+	  check-slvt $(checks_revb_settings)
+
 # every check must fail once on a bad input, and on a missing one
 selftest := $(CHECK_BUILD)/selftest
 
