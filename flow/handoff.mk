@@ -15,7 +15,7 @@ me_views = $(foreach corner,$(ME_VIEW_CORNERS),$(call me_corner_views,$(1),$(cor
 
 .PHONY: me-views me-revb-views
 
-me-views: $(call me_views,A)
+me-views: $(call me_views,A) tile-handoff
 me-revb-views: $(call me_views,B)
 
 # the models' constraints, without the input driver, which the model would
@@ -50,3 +50,11 @@ $(foreach revision,A B,$(foreach corner,$(ME_VIEW_CORNERS),$(eval $(call me_view
 # and SS alone chose another register for clk.
 $(foreach revision,A B,$(eval $(call me_view_rules,\
   $(call me_design_views,$(revision)),$(revision),design,SS FF,$(ME_SDC))))
+
+# the tile's routed netlist and its parasitics; its constraints are the
+# committed ones
+.PHONY: tile-handoff
+tile-handoff: $(TILE_BUILD)/handoff/divot_tile.spef
+
+$(TILE_BUILD)/handoff/divot_tile.spef: $(TILE_BUILD)/6_route.odb flow/tile/9_handoff.tcl flow/tile/load.tcl
+	$(call pnr_stage,tile,9_handoff,$(TILE_BUILD))
