@@ -12,8 +12,10 @@ Divot-ME specification.
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout. Tool versions and which tool runs each step
-are listed in Tools (Steps and tools; Versions), the README of ``tools/``.
+The Makefile builds these views from a clean checkout (``make tile-views tile-handoff`` for the
+tile, ``make me-views`` and ``make me-revb-views`` for the top, into ``build/me/views/A`` and
+``build/me/views/B``). Tool versions and which tool runs each step are listed in Tools (Steps and
+tools; Versions), the README of ``tools/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ are listed in Tools (Steps and tools; Versions), the README of ``tools/``.
      - ``divot_me``
    * - routed database
      - one, shared by both revisions
-     - rev A, and rev B from the ECO
+     - rev A (``7_eco``), and rev B from the ECO (``8_revb``)
    * - GDS
      - one
      - rev A and rev B, merged with the tile
@@ -32,24 +34,29 @@ are listed in Tools (Steps and tools; Versions), the README of ``tools/``.
      - one
      - rev A and rev B
    * - Liberty timing model
-     - SS and FF, each written alone
-     - SS and FF, rev A and rev B
+     - SS, TT and FF, each written alone
+     - SS, TT and FF, rev A and rev B, each written alone
    * - netlist
      - one
      - rev A and rev B
    * - SPEF
-     - SS and FF
-     - SS and FF, rev A and rev B
+     - one, for every corner
+     - rev A and rev B, one a corner
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``, rev A and rev B budgets
+     - ``func`` and ``shift`` as committed
+     - ``func`` as read with each revision's budgets, and ``shift`` as committed
    * - ECO script
      -
-     - rev A to rev B
+     - rev A to rev B (``flow/me/8_revb.tcl``)
 
 The SRAM has only a typical Liberty view, so SRAM timing in these views is derated by 10% and is an
 estimate. Each corner's timing view is written on its own, so that the fast view does not take the
-slow corner's clock-to-output.
+slow corner's clock-to-output, and from constraints without the input driver, which the model would
+count into every arc. The kit has one set of extraction rules, so the SPEF is the same at every
+corner. The top's models are written with the layout's timing settings, which take late data 5%
+slower than the sign-off timer does, so they are that much pessimistic. The models leave out the
+exceptions with ``-to`` or ``-through`` (the clock-crossing bounds inside the block and the setup
+false path to ``scan_out``), which the tool reports when it writes them.
 
 
 Port budgets
@@ -120,8 +127,9 @@ mean clock arrival at the design's registers. Each port group is closed against 
      - 1,250
 
 In ``shift`` mode each port gets 40% of the 10 ns period. The loop filter's through-bus keeps its
-fixed latency of two cycles at its owner's budgets. The ``res_`` registers meet the rev B budget in
-both revisions, so mode decision may schedule against 50% from the start.
+fixed latency of two cycles at its owner's budgets. The ``res_`` outputs meet the rev B budget of 50%
+in both revisions. The ready input ``res_ready`` meets 50% only in rev B, so in rev A mode decision
+must drive it within 38% of the period.
 
 
 Reset sequencing

@@ -953,7 +953,8 @@ The memory port's registers, including the slices on ``arready`` and ``rready``,
 of the middle of the east edge, next to the arbiter. In rev A the pins are about 230 um of wire away
 and the budget leaves 60% of the period (425 ps). In rev B they are within 40 um and the budget
 leaves 48% (340 ps). The same registers serve both revisions. The ``res_`` registers stand at the
-east edge and are closed in rev A against the rev B budget of 50%. The first through-bus stage and
+east edge. Their outputs are closed in rev A against the rev B budget of 50%, and their ready input
+meets it only after the rev B ECO (Rev B ECO). The first through-bus stage and
 its clock gate stand within 50 um of the west edge, and the input registers at the west edge.
 
 
@@ -1118,25 +1119,45 @@ configuration's list of open items is empty.
 Rev B ECO
 =========
 
-Rev B changes only the ``res_`` output budget (38% to 50%) and the ``m_axi_`` budgets (40% to 52%),
-and moves the memory port from the north edge to the middle of the east edge. The clock tree, the
-outline, the RTL and all other pins are frozen, and one tile master still serves all eight places.
-At most 4% of the top's instances and 2% of the tile's may be added or moved.
+Rev B changes the ``res_`` budgets (38% to 50%) and the ``m_axi_`` budgets (40% to 52%), and moves
+the memory port from the north edge to the middle of the east edge. The clock tree, the outline,
+the RTL and all other pins are frozen, and one tile master still serves all eight places. At most
+4% of the top's instances and 2% of the tile's may be added or moved. The base is the rev A top's
+68,968 instances other than fill and tap cells (68,960 cells and the 8 tiles), so the limit is
+2,758. The tile is not changed.
 
-Rev A prepares for it with the memory-port registers near the middle of the east edge, the ``res_``
-registers closed against 50%, the free 30 um east band, and spare tracks in the east spine (at most
-47% of the tracks after the reserve at the cuts sampled in the first placed trial). The ECO is a script on the routed rev A top:
+Rev A prepares for it with the memory-port registers near the middle of the east edge, the free
+30 um band on that edge, and spare tracks in the east spine. The ``res_`` outputs meet 50% in rev A.
+Their ready input does not. The result queue's output registers are clocked about 70 ps before the
+mean arrival, and rev A's hold repair, made against the 38% budget, padded the shared part of
+``res_ready``'s fan-out with hold buffers. With the rev B budgets the rev A layout misses setup from
+``res_ready`` by 44.4 ps at sign-off (66 endpoints). The memory port on its north pins still meets
+52% at sign-off.
 
-#. Move the 316 ``m_axi_`` pins into the middle 30 um of the east edge on M4 and M6.
-#. Remove the routes between the old pins and the first registers, and route the new short
-   ones incrementally. No other net is rerouted.
-#. Time with the rev B budgets and repair only the memory-port nets with buffers and sizing. No
-   clock cell is added, removed or resized.
-#. Count the added and moved instances against the 4% limit. About 320 are expected, near 1% of
-   the top (estimate). The tile is not touched.
-#. Prove the ECO netlist equivalent to the frozen RTL and sign it off against the rev B limits.
+The ECO is ``flow/me/8_revb.tcl``, run by ``make me-revb-eco`` on the routed rev A top
+(``7_eco``). It times with the rev B budgets throughout.
 
-Both revisions are delivered.
+#. Every cell that drives a clock net is kept from the repairs and locked in place, with its net.
+   Without the lock, legalization moved two leaf buffers of the spine's tree beside the memory
+   port's moved cells.
+#. The 64 hold buffers in ``res_ready``'s fan-out are taken out. The hold repair below pads again
+   where the rev B setup slack allows.
+#. The 316 ``m_axi_`` pins move into the middle 30 um of the east edge, on every other track of M4
+   and M6 and clear of the M6 straps, in the order of the rows of the logic that each one serves.
+   Each port's buffer moves beside its pin, a constant output's tie cell with it, and an inverter
+   between them with them. Repeaters that stand more than 20 um off the new way are taken out (38).
+#. Two of the result queue's lower row of gates hung on a buffer in its upper row, 45 um away. Every
+   load of ``res_ready``'s fan-out on a late path that lies more than 20 um from its driver moves to
+   the nearest repeater of the same polarity in the same tree, which carries the same signal (4
+   loads).
+#. Setup and hold are repaired with the logic kept (sizes, buffers and cloned gates only), then the
+   changed nets are routed and detail-routed, then repaired in rounds on extracted wires.
+
+The frozen items are checked by the sign-off command against rev A's routed layout: ports, logic
+(sizes, buffers, inverter pairs, cloned gates and swaps of like pins only), the clock tree's cells,
+places and sinks, every pin's shape but the memory port's, and the outline. The order of pins
+along the east edge changes where the memory port fills the band, so it is not held. The added and
+moved cells are a goal of the rev B configuration (at most 2,758). Both revisions are delivered.
 
 
 Protocol models
