@@ -1150,8 +1150,9 @@ The ECO is ``flow/me/8_revb.tcl``, run by ``make me-revb-eco`` on the routed rev
    load of ``res_ready``'s fan-out on a late path that lies more than 20 um from its driver moves to
    the nearest repeater of the same polarity in the same tree, which carries the same signal (4
    loads).
-#. Setup and hold are repaired with the logic kept (sizes, buffers and cloned gates only), then the
-   changed nets are routed and detail-routed, then repaired in rounds on extracted wires.
+#. Setup and hold are repaired with the logic kept (sizes, buffers and cloned gates only), and cells
+   on late paths may move nearer their loads. The changed nets are then routed and detail-routed,
+   and repaired in rounds on extracted wires.
 
 The frozen items are checked by the sign-off command against rev A's routed layout: ports, logic
 (sizes, buffers, inverter pairs, cloned gates and swaps of like pins only), the clock tree's cells,

@@ -328,7 +328,7 @@ puts "res_ready loads moved to a nearer repeater: [regroup_tree_loads $ready_roo
 set result [follow_edits]
 puts "after the pin move: $result"
 
-# Setup and hold repair that keeps the logic and the place of every cell.
+# Setup and hold repair that keeps the logic and the clock tree.
 # The moved nets still carry rev A's extracted wires to the north edge here,
 # so this repair also sizes up their drivers; the rounds on the routed wires
 # below time them again. Estimating every net instead read the unchanged
