@@ -5,8 +5,8 @@ Divot-ME design review
 The plan was reviewed before design work by working concrete cases through it. The first review read
 it in three passes, for ordinary operation (O), limits, errors and mode changes (L), and budgets
 (B). A second review of the corrected plan found six more cases (R1 to R6). Every finding below has
-been fixed in Divot-ME specification. The fix of B2 holds for rev A only, since rev B's budgets
-can be met only once the rev B ECO moves the memory port, which has not started.
+been fixed in Divot-ME specification. The fix of B2 is shown for rev B by the rev B ECO's sign-off
+run.
 
 Bench runs are ``+test=NAME`` of ``tb/divot_tb.sv``: ``workload``, ``edges``, ``lists``,
 ``rowdone``, ``backpressure``, ``through_bus``, ``ahb``, ``resets`` and ``reset_min``. All nine pass
@@ -104,8 +104,8 @@ run is not yet recorded there is not yet covered.
      - Rev A pins above the fourth north tile, registers and slices within 40 um of the middle of
        the east edge.
      - ``runs/top_signoff_2.rst``: the rev A memory port meets setup when routed (+45.1 ps in,
-       +22.2 ps out, flow). With the rev B budgets on the rev A pins it misses by 73.8 ps at
-       placement. Open until the rev B ECO.
+       +22.2 ps out, flow). ``runs/top_revb_1.rst``: the rev B ECO moves the pins beside the
+       registers without moving a register, and the rev B top meets the 52% budget at sign-off.
    * - B3
      - A first through-bus stage 200 um from the west edge misses the 45% input budget by up to
        60 ps, since its clock gate's enable setup and leaf buffers use up the segment.

@@ -35,9 +35,11 @@ top_signoff_5, tile            divot_tile  GDS, sign-off   +57.3     0          
 top_signoff_5, ec59e76         divot_me    GDS, sign-off   +21.4     0           +3.6      29           0            180,174
 top_signoff_5, 9ec1a25         divot_me    GDS, sign-off   +21.5     0           +5.1      29           0            180,174
 top_signoff_6, f0e169d         divot_me    GDS, sign-off   +21.5     0           +5.1      29           0            180,174
+top_revb_1, rev A layout       divot_me    GDS, sign-off   -44.4     -1,072      +5.1      29           0            180,174
+top_revb_1, 0aab43e            divot_me    GDS, sign-off   +15.0     0           +1.1      --           0            180,183
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
-Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5 and top_signoff_6 is the sign-off command's; the other rows give the
+Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5, top_signoff_6 and top_revb_1 is the sign-off command's; the other rows give the
 flow's own extracted or estimated timing. tile_route_1's sign-off run read
 +65.6 ps setup and +12.3 ps hold.
 

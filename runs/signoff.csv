@@ -16,6 +16,24 @@ divot_me,setup_slack_ns,0.021518
 divot_me,synth_cells,37682
 divot_me,timed_endpoints,48660
 divot_me,wire_length_um,1.60669e+06
+divot_me_revb,bench_cycles,13808
+divot_me_revb,bench_cycles_per_block,16
+divot_me_revb,bench_result_latency,17
+divot_me_revb,bench_row_turn_stall,0
+divot_me_revb,cell_area_um2,9811.63
+divot_me_revb,core_area_um2,70598
+divot_me_revb,die_area_um2,250018
+divot_me_revb,eco_cells_added_or_moved,1071
+divot_me_revb,excepted_endpoints,350
+divot_me_revb,exceptions,16
+divot_me_revb,hold_slack_ns,0.001113
+divot_me_revb,max_delays_ns,0.709
+divot_me_revb,period_ns,0.709
+divot_me_revb,power_mw,558.301
+divot_me_revb,setup_slack_ns,0.015044
+divot_me_revb,synth_cells,37682
+divot_me_revb,timed_endpoints,48660
+divot_me_revb,wire_length_um,1.57897e+06
 divot_tile,bench_cycles,13808
 divot_tile,bench_cycles_per_block,16
 divot_tile,bench_result_latency,17
