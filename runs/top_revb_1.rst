@@ -142,8 +142,11 @@ register is clocked at 394.4 ps, so the path has 90 ps less than a register
 at the mean. The miss stands in ``signoff/pending`` as ``check-flat-revb``.
 It needs another 11 ps on the ready's fan-out without moving the clock tree
 (the ready's input buffer sits 25 um from its pin, and its OAI21 has no
-stronger size); the one trial of moving that buffer lost 28 ps to the
-repair's other choices.
+stronger size). The one trial of moving that buffer within the stage lost
+28 ps to the repair's other choices. Moved alone on the final layout, in a
+session that was not saved, it was legalized 21 um from the pin and gained
+1.0 ps at the stage's timing (-3.5 to -2.5 ps), so the rows at the pin are
+not the lever.
 
 Not run: the four-state reset simulation and the scan shift of the tile,
 which read no part of the rev B layout, and the utilization check, whose
