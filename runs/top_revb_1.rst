@@ -148,6 +148,16 @@ session that was not saved, it was legalized 21 um from the pin and gained
 1.0 ps at the stage's timing (-3.5 to -2.5 ps), so the rows at the pin are
 not the lever.
 
+A trial after this run, not committed and not signed off as a whole, swapped
+the capture registers of ``res_ready``'s paths within 12 ps of a miss to
+SLVT of the same footprint (84 registers, whose setup time falls from about
+29 to 13 ps at SS) ahead of the routed rounds. The stage then read +0.9 ps,
+``--only slack`` read +17.9 ps setup and +0.95 ps hold, and flat timing at
+SS read -6.1 ps (TNS -14.2 ps), now from ``m_axi_arready`` to
+``u_wincache.u_ar_channel.arvalid_q``. The repairs leave registers at their
+threshold flavour, so the swap is a step of its own. Closing flat timing
+needs that and about 6 ps more on the memory port's ready input.
+
 Not run: the four-state reset simulation and the scan shift of the tile,
 which read no part of the rev B layout, and the utilization check, whose
 tile and channels the ECO does not change.
