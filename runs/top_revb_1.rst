@@ -108,7 +108,7 @@ The cells added and moved, 1,071, are 1.6% of rev A's 68,968 instances
 other than fill and taps, against the 4% limit. The tile is not changed (0
 of its 2%). The worst hold is on the memory port's inputs
 (``m_axi_rdata[141]`` to ``u_wincache.u_fill.port_beat[141]``), 1.1 ps at FF,
-where the stage's own timing read 5.2 ps. eqcheck proved the ECO's netlist
+where the stage's own timing read 5.2 ps. The equivalence check proved the ECO's netlist
 equal to the RTL in 14 s (``make me-revb-equiv``).
 
 .. image:: img/me_routed_revb_1.png
