@@ -268,8 +268,8 @@ $(ME_BUILD)/reports/me_routed.png: $(ME_BUILD)/7_eco.odb flow/me/picture.tcl
 # the routed rev A top, timed with the rev B port budgets
 $(ME_BUILD)/8_revb.odb: private export DIVOT_REVISION = B
 $(ME_BUILD)/8_revb.odb: $(ME_BUILD)/7_eco.odb flow/me/8_revb.tcl flow/me/load.tcl \
-  $(FLOW_HOOKS)/eco_open.tcl $(FLOW_HOOKS)/eco_close.tcl $(FLOW_HOOKS)/eco_repair.tcl \
-  $(FLOW_HOOKS)/eco_routed.tcl
+  $(FLOW_HOOKS)/eco_open.tcl $(FLOW_HOOKS)/eco_place.tcl $(FLOW_HOOKS)/eco_close.tcl \
+  $(FLOW_HOOKS)/eco_repair.tcl $(FLOW_HOOKS)/eco_routed.tcl
 	mkdir -p $(ME_BUILD)/reports
 	$(call pnr_stage,me,8_revb,$(ME_BUILD))
 

@@ -325,8 +325,7 @@ set ready_root [lindex [lsort -real -index 1 $ready_gates] 0 0]
 puts "res_ready loads moved to a nearer repeater: [regroup_tree_loads $ready_root $::env(ME_DETOUR_REVB)]"
 
 # the moved cells placed and the changed nets routed globally
-set result [follow_edits]
-puts "after the pin move: $result"
+source $::env(FLOW_HOOKS)/eco_place.tcl
 
 # Setup and hold repair that keeps the logic and the clock tree.
 # The moved nets still carry rev A's extracted wires to the north edge here,
