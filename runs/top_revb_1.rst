@@ -169,4 +169,6 @@ The landing checks on a clean clone of 9a32f9a passed 22 of 23 steps and
 failed ``me_revb_setup`` (-3.5 ps, the stage's own setup), which is now
 listed. On a clean clone of 5939b5e they passed 22 steps with that one
 listed, in 1,465 s of steps, and the clone's rev B netlist and timing report
-equal the ones signed off here.
+equal the ones signed off here. At 18f5ed6 the stage calls its placement
+step through a hook; rebuilt there, its DEF, netlist and timing report equal
+those of the clone.
