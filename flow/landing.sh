@@ -65,13 +65,18 @@ markers_clean() {
   [ "$markers" -eq 0 ]
 }
 
+# the value of the one line that reads exactly LABEL and a number
 slack_met() {
-  local report=$1 kind=$2
-  local slack
-  slack=$(awk -v k="worst slack $kind" 'index($0, k) == 1 { print $NF }' "$report")
-  [ -n "$slack" ] || { echo "no '$kind' slack in $report"; return 1; }
-  echo "worst $kind slack: $slack ps"
-  awk -v s="$slack" 'BEGIN { exit !(s >= 0) }'
+  local report=$1 label=$2
+  [ -f "$report" ] || { echo "no report $report"; return 1; }
+  local values count slack
+  values=$(awk -v label="$label" '{ value = $NF; $NF = ""; sub(/ +$/, "") } $0 == label { print value }' "$report")
+  count=$(printf '%s' "$values" | grep -c . || true)
+  [ "$count" -eq 1 ] || { echo "$count lines '$label' in $report"; return 1; }
+  slack=$values
+  [[ $slack =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || { echo "'$label' is not a number: $slack"; return 1; }
+  echo "$label: $slack ps"
+  awk -v s="$slack" 'BEGIN { exit !(s + 0 >= 0) }'
 }
 
 step lock signoff lock
@@ -79,8 +84,8 @@ step bench signoff run signoff/divot_me.toml --only lock,design,bench,coverage,m
 
 step tile_flow make tile-route tile-gds tile-views
 step tile_route_drc route_clean build/tile/reports
-step tile_setup slack_met build/tile/reports/route_timing.rpt max
-step tile_hold slack_met build/tile/reports/route_timing.rpt min
+step tile_setup slack_met build/tile/reports/route_timing.rpt "worst slack max"
+step tile_hold slack_met build/tile/reports/route_timing.rpt "worst slack min"
 step tile_floorplan make tile-check
 step tile_early signoff run signoff/divot_tile.toml --early build/tile/4_place.def --out build/signoff/landing_early_tile
 step tile_equiv make tile-equiv
@@ -88,8 +93,9 @@ step tile_equiv make tile-equiv
 step me_flow make me-eco
 step me_route_drc route_clean build/me/reports
 step me_eco_drc eco_clean build/me/reports/eco_route.rpt
-step me_setup slack_met build/me/reports/eco_timing.rpt max
-step me_hold slack_met build/me/reports/eco_timing.rpt min
+step me_setup slack_met build/me/reports/eco_timing.rpt "worst slack max"
+step me_hold slack_met build/me/reports/eco_timing.rpt "worst slack min"
+step me_hold_slow slack_met build/me/reports/eco_timing.rpt "worst slack min at the slow corner"
 step me_floorplan make me-check
 step me_early signoff run signoff/divot_me.toml --early build/me/4_place.def --out build/signoff/landing_early_me
 step me_equiv make me-equiv
@@ -97,8 +103,9 @@ step me_equiv make me-equiv
 step me_revb_flow make me-revb-eco
 step me_revb_eco_drc eco_clean build/me/reports/revb/eco_route.rpt
 step me_revb_routed_drc markers_clean build/me/reports/revb/eco_routed.rpt
-step me_revb_setup slack_met build/me/reports/revb/timing.rpt max
-step me_revb_hold slack_met build/me/reports/revb/timing.rpt min
+step me_revb_setup slack_met build/me/reports/revb/timing.rpt "worst slack max"
+step me_revb_hold slack_met build/me/reports/revb/timing.rpt "worst slack min"
+step me_revb_hold_slow slack_met build/me/reports/revb/timing.rpt "worst slack min at the slow corner"
 step me_revb_equiv make me-revb-equiv
 
 echo "$listed listed in signoff/pending"
