@@ -73,9 +73,11 @@ budget $core $core_period 0.40 [get_ports cb_* -filter "direction == input"] [ge
 # through-bus, west in and east out
 budget $core $core_period 0.45 [get_ports recon_in_*] [get_ports recon_out_*]
 
-# results, east; revision B gives them half the period
+# results, east; revision B gives the outputs half the period, and res_ready
+# keeps its share in both
 set share [expr {$revision eq "B" ? 0.50 : 0.38}]
-budget $core $core_period $share [get_ports res_ready] [get_ports res_* -filter "direction == output"]
+budget $core $core_period 0.38 [get_ports res_ready] {}
+budget $core $core_period $share {} [get_ports res_* -filter "direction == output"]
 
 # memory port, north in revision A and middle of the east edge in revision B
 set share [expr {$revision eq "B" ? 0.52 : 0.40}]

@@ -21,7 +21,6 @@ sdc = ["constraints/divot_me_shift.sdc"]
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
