@@ -87,7 +87,8 @@ budget $core $core_period $share [get_ports m_axi_* -filter "direction == input"
 # row-done messages, south
 budget $core $core_period 0.45 [get_ports rowdone_* -filter "direction == input"] [get_ports rowdone_ready]
 
-# AHB-Lite, south; hresetn is released synchronously to hclk
+# AHB-Lite, south; hresetn is asserted asynchronously and released
+# synchronously to hclk, so only its release is timed here
 budget $fabric $fabric_period 0.50 [get_ports {ahb_* hresetn} -filter "direction == input"] \
     [get_ports ahb_* -filter "direction == output"]
 

@@ -53,10 +53,13 @@ module me_ahb_slave (
   wire address_phase = ahb_hready & ahb_hsel & ahb_htrans[1];
   wire size_error    = ahb_hsize != 3'd2;
 
-  // a request starts only once the fabric logic is out of reset and the
-  // previous handshake has returned to zero. It also waits for hresetn itself,
-  // because a master that is reset in the data phase stops driving the write data.
-  wire issue   = (state == STATE_WAIT) & hresetn & ~core_in_reset & ~fabric_rst & ~ack_sync & ~req;
+  // A request starts only once the fabric logic is out of reset and the previous
+  // handshake has returned to zero. hresetn can fall at any time, and a master that is
+  // reset stops driving the write data, so the data are sampled an edge ahead and passed
+  // on only if a register saw hresetn high at that edge and the pin is still high.
+  reg  hresetn_q;
+  reg  data_held;
+  wire issue   = (state == STATE_WAIT) & data_held & hresetn_q & hresetn & ~core_in_reset & ~fabric_rst & ~ack_sync & ~req;
   wire done    = (state == STATE_BUSY) & ack_sync;
   wire abandon = (state == STATE_BUSY) & ~ack_sync & core_in_reset;
 
@@ -130,11 +133,27 @@ module me_ahb_slave (
       req <= 1'b0;
   end
 
+  // write data and the reset seen at the same edge
+  always @(posedge hclk) begin
+    hresetn_q <= hresetn;
+  end
+
+  always @(posedge hclk) begin
+    if (state != STATE_WAIT)
+      data_held <= 1'b0;
+    else if (~issue)
+      data_held <= 1'b1;
+  end
+
+  always @(posedge hclk) begin
+    if (state == STATE_WAIT && !issue)
+      req_wdata <= ahb_hwdata;
+  end
+
   always @(posedge hclk) begin
     if (issue) begin
       req_write <= phase_write;
       req_addr  <= phase_addr;
-      req_wdata <= ahb_hwdata;
     end
   end
 

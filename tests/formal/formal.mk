@@ -1,12 +1,15 @@
-# proofs for three surviving mutants of the sign-off mutation check; make
-# formal runs them all. Each proof has a task 'short' with a bad input (resets
-# below the interface's minimum, or a window that moves back), which must
-# fail, so a run passes only when the proof holds and the short task finds its
-# counterexample. prefetch_held also runs the two cases that it leaves out,
-# which must fail as well.
+# proofs for three surviving mutants of the sign-off mutation check and for
+# the AHB slave's write data at a fabric reset; make formal runs them all.
+# Each proof has a task with a bad input (resets below the interface's minimum,
+# a window that moves back, or a fall of hresetn that the slave sees an edge
+# late), which must fail, so a run passes only when the proof holds and that
+# task finds its counterexample. prefetch_held also runs the two cases that it
+# leaves out, which must fail as well. FORMAL_AHB_SLAVE selects the copy of
+# me_ahb_slave that ahb_write_data proves.
 FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT ?= 1800
-FORMAL_PROOFS := slot_map_reset register_reset prefetch_held
+FORMAL_PROOFS := slot_map_reset register_reset prefetch_held ahb_write_data
+FORMAL_AHB_SLAVE ?= rtl/me/me_ahb_slave.v
 
 formal_root := $(CURDIR)
 
@@ -27,7 +30,8 @@ $(FORMAL_BUILD)/register_mut.v: rtl/me/me_registers.v tests/formal/mutant_source
 define formal_run
 @mkdir -p $(FORMAL_BUILD)
 @build=$$(cd $(FORMAL_BUILD) && pwd -P); \
-sed -e "s|@ROOT@|$(formal_root)|g" -e "s|@BUILD@|$$build|g" tests/formal/$(1).sby > $$build/$(1).sby; \
+sed -e "s|@ROOT@|$(formal_root)|g" -e "s|@BUILD@|$$build|g" -e "s|@AHB_SLAVE@|$(abspath $(FORMAL_AHB_SLAVE))|g" \
+  tests/formal/$(1).sby > $$build/$(1).sby; \
 for task in $(2); do rm -rf $$build/$(1)_$$task; done; \
 cd $$build && timeout $(FORMAL_TIMEOUT) sby -f $(1).sby $(2) > $(1).log 2>&1; \
 status=$$?; \
@@ -45,3 +49,6 @@ formal-register_reset: $(FORMAL_BUILD)/register_mut.v tests/formal/register_rese
 
 formal-prefetch_held: rtl/me/wc_prefetch.v tests/formal/prefetch_held.sby tests/formal/prefetch_held.sv
 	$(call formal_run,prefetch_held,proof short resize)
+
+formal-ahb_write_data: $(FORMAL_AHB_SLAVE) tests/formal/ahb_write_data.sby tests/formal/ahb_write_data.sv
+	$(call formal_run,ahb_write_data,proof late)
