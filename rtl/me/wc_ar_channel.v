@@ -94,6 +94,14 @@ module wc_ar_channel (
     end
   end
 
+  // The count and the valid bit are formed for both outcomes of the handshake
+  // and picked by it, because m_axi_arready arrives late in rev B's budget and
+  // must meet only the last gate.
+  wire [2:0]  count_kept = fifo_count + {2'd0, push};
+  wire [2:0]  count_taken = count_kept - 3'd1;
+  wire        valid_kept = count_kept != 3'd0;
+  wire        valid_taken = count_taken != 3'd0;
+
   // request queue; room is reserved at the grant so the pipeline never overruns it
   always @(posedge clk) begin : p_queue
     integer i;
@@ -115,13 +123,13 @@ module wc_ar_channel (
       if (handshake) begin
         fifo_read <= fifo_read + 2'd1;
       end
-      fifo_count <= fifo_count + {2'd0, push} - {2'd0, handshake};
+      fifo_count <= handshake ? count_taken : count_kept;
       // A slot is given back a cycle after its request leaves, so that the
       // count stays with the arbiter and only a register crosses from the
       // port at the east edge.
       handshake_q <= handshake;
       free_slots <= free_slots - {2'd0, issue} + {2'd0, handshake_q};
-      arvalid_q <= (fifo_count + {2'd0, push} - {2'd0, handshake}) != 3'd0;
+      arvalid_q <= handshake ? valid_taken : valid_kept;
     end
   end
 
