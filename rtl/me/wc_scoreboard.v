@@ -87,7 +87,16 @@ module wc_scoreboard (
     end
   end
 
-  // table update, a restore write wins over a message for the same buffer
+  // A restore write of the entry's own tag keeps the larger count, because a message can
+  // overtake the write between its address and data phases. In a shared cycle the message
+  // goes first.
+  wire        write_meets = message_valid & (message_buffer == write_buffer);
+  wire [7:0]  entry_tag_now = write_meets & new_tag ? message_tag : entry_tag[write_buffer];
+  wire [11:0] entry_rows_now = write_meets & (new_tag | more_rows) ? message_rows : entry_rows[write_buffer];
+  wire        write_same_tag = creg_wdata[23:16] == entry_tag_now;
+  wire [11:0] write_rows = write_same_tag & (entry_rows_now > creg_wdata[11:0]) ? entry_rows_now : creg_wdata[11:0];
+
+  // table update, the write after the message for the same buffer
   always @(posedge clk) begin : p_table
     integer b;
     if (rst) begin
@@ -106,7 +115,7 @@ module wc_scoreboard (
       end
       if (rows_write) begin
         entry_tag[write_buffer] <= creg_wdata[23:16];
-        entry_rows[write_buffer] <= creg_wdata[11:0];
+        entry_rows[write_buffer] <= write_rows;
       end
     end
   end
