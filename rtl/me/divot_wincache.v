@@ -261,6 +261,7 @@ module divot_wincache (
     .rst            (rst),
     .req_valid      (req_valid),
     .req_deadline   (req_deadline),
+    .grant          (issue),
     .winner_valid   (winner_valid),
     .winner         (winner)
   );

@@ -3,7 +3,8 @@ module wc_arbiter (
   input  wire          rst,
   input  wire [7:0]    req_valid,
   input  wire [47:0]   req_deadline,
-  output reg           winner_valid,
+  input  wire          grant,
+  output wire          winner_valid,
   output reg  [2:0]    winner
 );
 
@@ -57,16 +58,40 @@ module wc_arbiter (
   endgenerate
 
   // last level
+  reg         tree_valid;
   wire        pick_upper = l2_valid[1] & (~l2_valid[0] | (l2_deadline[11:6] < l2_deadline[5:0]));
 
   always @(posedge clk) begin
     if (rst) begin
-      winner_valid <= 1'b0;
+      tree_valid <= 1'b0;
       winner <= 3'd0;
     end else begin
-      winner_valid <= l2_valid[0] | l2_valid[1];
+      tree_valid <= l2_valid[0] | l2_valid[1];
       winner <= pick_upper ? l2_index[5:3] : l2_index[2:0];
     end
   end
+
+  // The tree's winner is three edges old, and a granted lane already asks for its next
+  // burst. A tile therefore sits out the three grants after its own, until its new request
+  // has been compared, or it takes several bursts in a row and its landing buffer overflows.
+  reg  [7:0]  granted_1;
+  reg  [7:0]  granted_2;
+  reg  [7:0]  granted_3;
+  wire [7:0]  grant_onehot = {7'd0, grant} << winner;
+  wire [7:0]  resting = granted_1 | granted_2 | granted_3;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      granted_1 <= 8'd0;
+      granted_2 <= 8'd0;
+      granted_3 <= 8'd0;
+    end else begin
+      granted_1 <= grant_onehot;
+      granted_2 <= granted_1;
+      granted_3 <= granted_2;
+    end
+  end
+
+  assign winner_valid = tree_valid & ~resting[winner];
 
 endmodule
