@@ -54,9 +54,11 @@ module divot_wincache (
   input  wire [23:0]   fill_credit_pair
 );
 
-  // picture geometry, registered once from the configuration
+  // picture geometry, taken at each list switch, so that a PIC_SIZE write between pictures
+  // never reaches the finished picture's slots and claims
   reg  [6:0]  pairs_per_row;
   reg  [11:0] last_row;
+  wire        switch_start;
 
   // the width is an even number of groups
   /* verilator lint_off UNUSEDSIGNAL */
@@ -67,7 +69,7 @@ module divot_wincache (
     if (rst) begin
       pairs_per_row <= 7'd0;
       last_row <= 12'd0;
-    end else begin
+    end else if (switch_start) begin
       pairs_per_row <= cfg_width[7:1];
       last_row <= cfg_height - 12'd1;
     end
@@ -123,7 +125,6 @@ module divot_wincache (
 
   // slot map and lists
   wire        commit_ready;
-  wire        switch_start;
   wire        switch_done;
   wire [7:0]  tile_searching;
 
