@@ -24,6 +24,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # rst_n is asynchronous and enters the reset synchronizers of both domains
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 709
 set_false_path -hold -from [get_ports rst_n]
+# it also gates m_axi_arvalid directly, an output that takes the shift
+# period's budget in this mode like every other port
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports m_axi_arvalid] $period
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

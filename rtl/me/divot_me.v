@@ -728,8 +728,10 @@ module divot_me (
     .cfg_height       (height)
   );
 
-  // memory port and row-done gates
-  assign m_axi_arvalid = cache_arvalid & ~memory_rst;
+  // memory port and row-done gates. ARVALID also follows the pin itself, because AXI
+  // wants it low from the start of ARESETn, and the memory copy of the reset comes three
+  // edges later.
+  assign m_axi_arvalid = cache_arvalid & ~memory_rst & rst_n;
   assign m_axi_rready  = cache_rready & ~memory_rst;
   assign rowdone_ready = cache_rowdone_ready & ~south_rst;
 
