@@ -115,6 +115,8 @@ module divot_ahb_master (
       data_owner = address_owner;
       data_request = address_request;
       data_start = address_start;
+      if (data_owner == DIVOT)
+        ahb_capture_cycles[data_request.number] = cycle;
       if (data_owner == OTHER)
         other_wait_left = random_range(random_state, 0, other_wait_max);
       else

@@ -69,6 +69,7 @@ package divot_bench_pkg;
   int ahb_transfers = 0;
   int through_beats_checked = 0;
   int reset_checks = 0;
+  int arvalid_reset_edges = 0;
   int reads_counted = 0;
   int pairs_followed = 0;
   int claims_checked = 0;
@@ -83,8 +84,10 @@ package divot_bench_pkg;
   int pending_set = -1;
   slot_map slots = new();
 
-  // configuration mirror
+  // configuration mirror, and the picture size that the window cache took at the last list switch
   picture_config_t current_cfg = '{seed: 1, width: 0, height: 0, lambda: 0};
+  int window_width = 0;
+  int window_height = 0;
   int margin_rows = 8;
   int unsigned buffer_base[16];
 
@@ -117,9 +120,11 @@ package divot_bench_pkg;
   int              last_block_y = 0;
   ahb_request_t    ahb_queue[$];
   ahb_response_t   ahb_responses[int];
+  longint          ahb_capture_cycles[int];
   int              ahb_next_number = 0;
   reconstruction_t reconstructions[$];
   row_message_t    row_messages[$];
+  longint          message_taken_cycle = -1;
 
   // core reset as the design's units see it
   bit core_in_reset = 1;
@@ -217,15 +222,16 @@ package divot_bench_pkg;
     return 0;
   endfunction
 
-  // scoreboard entry written by a message or a BUF_ROWS write
-  function automatic void board_update(int unsigned buffer, int unsigned tag, int count, bit message);
+  // scoreboard entry written by a message or a BUF_ROWS write, where either one with the stored
+  // tag keeps the larger count, so the order of a message and a restore write does not matter
+  function automatic void board_update(int unsigned buffer, int unsigned tag, int count);
     list_set_t none;
     if (tag != board_tag[buffer]) begin
       none.length[0] = 0;
       none.length[1] = 0;
       slots.drop(buffer, tag, (active_set >= 0) ? list_sets[active_set] : none);
     end
-    if (message && tag == board_tag[buffer] && count < board_count[buffer])
+    if (tag == board_tag[buffer] && count < board_count[buffer])
       count = board_count[buffer];
     board_tag[buffer] = tag;
     board_count[buffer] = count;

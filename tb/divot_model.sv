@@ -139,11 +139,6 @@ package divot_model;
     return int'($signed(value));
   endfunction
 
-  function automatic int current_pixel(block_t blk, int row, int column);
-    /* verilator no_inline_task */
-    return int'(blk.row[row][8*column +: 8]);
-  endfunction
-
   // distinct pictures, L0 entries first
   function automatic void collect_pictures(list_set_t lists, ref picture_t pictures[$]);
     pictures.delete();
@@ -182,6 +177,7 @@ package divot_model;
     /* verilator no_inline_task */
     result_t result;
     picture_t pictures[$];
+    int current[16][16];
     int search_x[2];
     int search_y[2];
     int x0;
@@ -199,6 +195,9 @@ package divot_model;
     x0 = 16 * blk.block_x;
     y0 = 16 * blk.block_y;
     collect_pictures(lists, pictures);
+    for (int i = 0; i < 16; i++)
+      for (int k = 0; k < 16; k++)
+        current[i][k] = int'(blk.row[i][8*k +: 8]);
 
     foreach (pictures[p]) begin
       int lane_list;
@@ -218,7 +217,7 @@ package divot_model;
         for (int i = 0; i < 16; i++)
           for (int k = 0; k < 16; k++) begin
             int difference;
-            difference = current_pixel(blk, i, k) - window[i][j + k];
+            difference = current[i][k] - window[i][j + k];
             sad[j] += (difference < 0) ? -difference : difference;
           end
       end

@@ -2,6 +2,7 @@
 
 module divot_protocol_checks (
   input wire         clk,
+  input wire         rst_n,
   input wire         hclk,
   input wire         hresetn,
   input wire         cb_valid,
@@ -51,6 +52,7 @@ module divot_protocol_checks (
   bit          span_resized = 0;
   int          starts_seen = 0;
   int          owed_beats = 0;
+  int          reset_edges = 0;
 
   // after a PIC_SIZE change: the pair that each slot pair holds, and the pair that each buffer's
   // tile is reading, both as seen from its bursts
@@ -422,6 +424,8 @@ module divot_protocol_checks (
       passes_accepted = 0;
       port_block_x = -1;
       port_block_y = -1;
+      window_width = 0;
+      window_height = 0;
     end else begin
       if (starts_seen != picture_starts && owed_beats == 0) begin
         close_pairs();
@@ -432,12 +436,24 @@ module divot_protocol_checks (
         span_in_order = picture_in_order;
         span_resized = 0;
         starts_seen = picture_starts;
+        window_width = current_cfg.width;
+        window_height = current_cfg.height;
         start_lanes();
       end
       if (starts_seen == picture_starts && !picture_in_order)
         span_in_order = 0;
       if (current_cfg.width != span_width || current_cfg.height != span_height)
         change_size();
+    end
+
+    // AXI drives ARVALID low from the start of ARESETn, which is rst_n itself
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+      if (m_axi_arvalid !== 1'b0)
+        fail($sformatf("m_axi_arvalid %b at clk edge %0d with rst_n low", m_axi_arvalid, reset_edges));
+      arvalid_reset_edges++;
+    end else begin
+      reset_edges = 0;
     end
 
     if (checks_armed) begin
@@ -462,7 +478,7 @@ module divot_protocol_checks (
         fail($sformatf("%0d accepted passes without a free result entry of four", blocks_in_flight));
 
       // address channel
-      if (!core_in_reset && address_waiting
+      if (!core_in_reset && rst_n === 1'b1 && address_waiting
           && (m_axi_arvalid !== 1'b1 || m_axi_araddr !== waiting_address))
         fail("m_axi_arvalid or m_axi_araddr changed before the address was taken");
       if (m_axi_arvalid === 1'b1
@@ -482,7 +498,12 @@ module divot_protocol_checks (
         end else begin
           tile = int'(m_axi_araddr[39:8] - buffer_base[buffer]);
           tile_row = tile / pairs;
-          if (8 * tile_row >= current_cfg.height)
+          if (tile >= window_width / 32 * ((window_height + 7) / 8))
+            fail($sformatf("read of buffer %0d memory tile %0d lies outside the %0dx%0d picture of the last list switch (%0d tiles), PIC_SIZE now %0dx%0d",
+                           buffer, tile, window_width, window_height,
+                           window_width / 32 * ((window_height + 7) / 8), current_cfg.width,
+                           current_cfg.height));
+          else if (8 * tile_row >= current_cfg.height)
             fail($sformatf("read of buffer %0d tile (%0d,%0d) lies below the picture", buffer,
                            tile % pairs, tile_row));
           else if (!read_released(buffer, tile_row))
@@ -564,7 +585,8 @@ module divot_protocol_checks (
       if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1)
         owed_beats--;
     end
-    address_waiting = !core_in_reset && m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
+    address_waiting = !core_in_reset && rst_n === 1'b1 && m_axi_arvalid === 1'b1
+                      && m_axi_arready !== 1'b1;
     waiting_address = m_axi_araddr;
     result_waiting = !core_in_reset && res_valid === 1'b1 && res_ready !== 1'b1;
     waiting_fields = res_fields;

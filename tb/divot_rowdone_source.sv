@@ -27,8 +27,9 @@ module divot_rowdone_source (
     if (rowdone_valid && rowdone_ready === 1'b1) begin
       row_message_t message;
       message = row_messages.pop_front();
-      board_update(message.buffer, message.tag, message.rows, 1);
+      board_update(message.buffer, message.tag, message.rows);
       row_messages_sent++;
+      message_taken_cycle = cycle;
       note_progress();
     end
 

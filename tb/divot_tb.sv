@@ -230,6 +230,7 @@ module divot_tb;
 
   divot_protocol_checks u_checks (
     .clk           (clk),
+    .rst_n         (rst_n),
     .hclk          (hclk),
     .hresetn       (hresetn),
     .cb_valid      (cb_valid),
@@ -373,6 +374,8 @@ module divot_tb;
       @(posedge clk);
     response = ahb_responses[number];
     ahb_responses.delete(number);
+    if (ahb_capture_cycles.exists(number))
+      ahb_capture_cycles.delete(number);
   endtask
 
   task automatic ahb_access(bit write, int unsigned address, int unsigned data, int size,
@@ -389,7 +392,7 @@ module divot_tb;
     if (address >= BUF_BASE && address < BUF_BASE + 64)
       buffer_base[(address - BUF_BASE) / 4] = data;
     if (address >= BUF_ROWS && address < BUF_ROWS + 64)
-      board_update((address - BUF_ROWS) / 4, (data >> 16) & 'hff, data & 'hfff, 0);
+      board_update((address - BUF_ROWS) / 4, (data >> 16) & 'hff, data & 'hfff);
   endfunction
 
   task automatic reg_write(int unsigned address, int unsigned data);
@@ -605,12 +608,20 @@ module divot_tb;
   endtask
 
   // resets
+  // rst_n moves 1 ps after the point that the caller waited for, because Verilator leaves an
+  // output that the design gates with the pin unsettled until the next edge when the pin
+  // changes in the same time step as a clk edge
+  task automatic drive_rst_n(bit level);
+    #0.001;
+    rst_n = level;
+  endtask
+
   task automatic core_reset(int cycles);
     @(negedge clk);
-    rst_n = 0;
+    drive_rst_n(0);
     repeat (cycles)
       @(negedge clk);
-    rst_n = 1;
+    drive_rst_n(1);
   endtask
 
   task automatic fabric_reset(int cycles);
@@ -639,6 +650,8 @@ module divot_tb;
              test_name, passes_checked, bursts_checked, beats_served);
     $display("RUN %s: %0d row-done messages, %0d AHB transfers, %0d through-bus beats, %0d reset cycles checked",
              test_name, row_messages_sent, ahb_transfers, through_beats_checked, reset_checks);
+    $display("RUN %s: %0d clk edges with rst_n low checked for m_axi_arvalid low", test_name,
+             arvalid_reset_edges);
     $display("RUN %s: %0d reads counted against the pairs that cover them, %0d pairs followed after a PIC_SIZE change",
              test_name, reads_counted, pairs_followed);
     $display("RUN %s: %0d bursts checked against the passes in flight that read their slot pair",
@@ -704,6 +717,100 @@ module divot_tb;
     checked.push_back("workload: 288x32 picture, 24 passes a position on average (22 to 26), 8 references");
     checked.push_back("workload: one row turn on a width that is not a multiple of 256 pixels");
     checked.push_back("workload: fails above 16.0 cycles a pass or a result latency of 18 edges");
+
+    // 22 passes a position at a memory latency of 150 cycles, the least that Divot-ME
+    // specification, Throughput, sustains, then the load above on other sizes
+    for (int step = 0; step < 2; step++) begin
+      int widths[2] = '{1920, 160};
+      int heights[2] = '{48, 64};
+      int rows[2] = '{1, 4};
+      int fewest[2] = '{22, 22};
+      int most[2] = '{22, 26};
+      int latencies[2] = '{150, 120};
+      sustained_picture(set_index, widths[step], heights[step], rows[step], fewest[step], most[step],
+                        latencies[step]);
+    end
+  endtask
+
+  // both resets from idle, as at power-up
+  task automatic reset_both();
+    fabric_reset(20);
+    core_reset(48);
+    wait_core_reset_done();
+    while (!hresetn)
+      @(posedge clk);
+    repeat (4)
+      @(posedge clk);
+  endtask
+
+  // sustained load after both resets, over the first block rows of a picture
+  task automatic sustained_picture(int set_index, int width, int height, int block_rows, int fewest,
+                                   int most, int latency);
+    int columns;
+    int first_pass;
+    int last_pass;
+    int stalls;
+    int stall_cycles;
+    int longest;
+    int longest_pass;
+    int block_x_of[int];
+    int block_y_of[int];
+    real per_pass;
+    string load;
+    reset_both();
+    memory_latency = latency;
+    write_bases();
+    configure(width, height, 4, 8);
+    write_lists(set_index);
+    commit(set_index);
+    columns = width / 16;
+    first_pass = blocks_pushed;
+    for (int block_y = 0; block_y < block_rows; block_y++)
+      for (int block_x = 0; block_x < columns; block_x++) begin
+        int passes;
+        passes = random_range(random_state, fewest, most);
+        for (int pass = 0; pass < passes; pass++) begin
+          block_x_of[blocks_pushed] = block_x;
+          block_y_of[blocks_pushed] = block_y;
+          push_block(make_block(block_x, block_y, block_x == 0 && block_y == 0 && pass == 0, set_index, 0));
+        end
+      end
+    last_pass = blocks_pushed - 1;
+    wait_drained();
+
+    // rows come with no gaps, so every cycle beyond 16 between two last rows is a stall
+    stalls = 0;
+    stall_cycles = 0;
+    longest = 0;
+    longest_pass = first_pass;
+    for (int pass = first_pass + 1; pass <= last_pass; pass++) begin
+      int stall;
+      stall = int'(last_row_cycles[pass] - last_row_cycles[pass - 1]) - 16;
+      if (stall > 0) begin
+        stalls++;
+        stall_cycles += stall;
+      end
+      if (stall > longest) begin
+        longest = stall;
+        longest_pass = pass;
+      end
+    end
+    per_pass = real'(result_cycles[last_pass] - result_cycles[first_pass]) / real'(last_pass - first_pass);
+    load = $sformatf("%0dx%0d picture, %s, %0d to %0d passes a position, memory latency %0d",
+                     width, height,
+                     (16 * block_rows >= height) ? "all block rows"
+                     : (block_rows == 1) ? "block row 0" : $sformatf("block rows 0 to %0d", block_rows - 1),
+                     fewest, most, latency);
+    $display("workload: %s: %0d passes, %0.3f cycles a pass, %0d stalls of %0d cycles in all, longest %0d at block (%0d,%0d)",
+             load, last_pass - first_pass + 1, per_pass, stalls, stall_cycles, longest,
+             block_x_of[longest_pass], block_y_of[longest_pass]);
+    if (stalls > 0)
+      fail($sformatf("workload: %s: cb_ready held rows back %0d times, %0d cycles in all, longest %0d cycles at block (%0d,%0d), %0.3f cycles a pass",
+                     load, stalls, stall_cycles, longest, block_x_of[longest_pass],
+                     block_y_of[longest_pass], per_pass));
+    if (per_pass > 16.0)
+      fail($sformatf("workload: %s: mean cycles a pass %0.3f is above the limit of 16.0", load, per_pass));
+    checked.push_back($sformatf("workload: %s, at most 16.0 cycles a pass and no stall", load));
   endtask
 
   // picture edges, far centers, ties and a picture in both lists
@@ -952,11 +1059,117 @@ module divot_tb;
     end
   endtask
 
+  // like wait_drained, with a bound
+  task automatic wait_drained_within(int limit, string what);
+    longint start;
+    start = cycle;
+    while ((block_queue.size() > 0 || source_busy || accepted_queue.size() > 0) && cycle - start < limit)
+      @(posedge clk);
+    if (block_queue.size() > 0 || source_busy || accepted_queue.size() > 0)
+      fail($sformatf("%s: the picture stopped, %0d results taken, cb_ready %b for block (%0d,%0d) after %0d cycles",
+                     what, results_received, cb_ready, last_block_x, last_block_y, limit));
+  endtask
+
+  // the sibling's last row-done message for buffer 9 (tag 77, 64 rows) meets the restore write
+  // of BUF_ROWS[9] (tag 77, 58 rows) after a core reset, and the larger count must stand whether
+  // the message reaches the table before, with or after the write
+  task automatic restore_race();
+    int race_set;
+    int first_offset;
+    int last_offset;
+    int first_end;
+    int last_end;
+    race_set = add_set(race_lists());
+    configure(64, 64, 5, 8);
+    for (int buffer = 0; buffer < 16; buffer++)
+      if (buffer != 9)
+        store_picture(buffer, 'hC0 + buffer);
+
+    // the sibling core's picture in buffer 9, messages up to 58 rows
+    memory_previous_tag[9] = memory_tag[9];
+    memory_tag[9] = 77;
+    memory_rows_written[9] = 58;
+    for (int rows = 8; rows <= 58; rows += (rows == 56) ? 2 : 8)
+      row_messages.push_back('{due_cycle: cycle, buffer: 9, tag: 77, rows: rows});
+    while (row_messages.size() > 0 || board_count[9] != 58)
+      @(posedge clk);
+
+    first_offset = 1000;
+    last_offset = -1000;
+    first_end = 1000;
+    last_end = -1000;
+    // delays of 0 to 28 edges run past the end of the write, which reaches the table 10 or 11
+    // edges after its address phase by the phase of the two clocks, so delays of 4 to 12 come
+    // twice more to meet it in the same cycle at both phases
+    for (int step = 0; step < 48; step++) begin
+      int delay;
+      int number;
+      int offset;
+      longint capture;
+      ahb_response_t response;
+      delay = (step < 29) ? step : (step < 47) ? 4 + (step - 29) % 9 : -1;
+      core_reset(core_reset_minimum());
+      memory_rows_written[9] = 58;
+
+      // software restore
+      read_after_reset(STATUS, 0, 0, "STATUS after the core reset of the restore race");
+      wait_core_reset_done();
+      write_bases();
+      configure(64, 64, 5, 8);
+      for (int buffer = 0; buffer < 16; buffer++)
+        if (buffer != 9)
+          reg_write(BUF_ROWS + 4 * buffer, (('hC0 + buffer) << 16) | 64);
+
+      // the write, and the message at its delay from the address phase or before it
+      note_write(BUF_ROWS + 4 * 9, (77 << 16) | 58);
+      if (delay < 0) begin
+        memory_rows_written[9] = 64;
+        row_messages.push_back('{due_cycle: cycle, buffer: 9, tag: 77, rows: 64});
+      end
+      number = ahb_post(1, BUF_ROWS + 4 * 9, (77 << 16) | 58, 2, 0);
+      while (!ahb_capture_cycles.exists(number))
+        @(posedge clk);
+      capture = ahb_capture_cycles[number];
+      if (delay >= 0) begin
+        while (cycle < capture + delay - 1)
+          @(posedge clk);
+        memory_rows_written[9] = 64;
+        row_messages.push_back('{due_cycle: cycle, buffer: 9, tag: 77, rows: 64});
+      end
+      ahb_wait(number, response);
+      if (response.outcome != AHB_OKAY)
+        fail($sformatf("restore race: BUF_ROWS[9] write ended %s", response.outcome.name()));
+      while (row_messages.size() > 0)
+        @(posedge clk);
+      offset = int'(message_taken_cycle - capture);
+      first_offset = (offset < first_offset) ? offset : first_offset;
+      last_offset = (offset > last_offset) ? offset : last_offset;
+      first_end = (response.end_cycle - capture < first_end) ? int'(response.end_cycle - capture) : first_end;
+      last_end = (response.end_cycle - capture > last_end) ? int'(response.end_cycle - capture) : last_end;
+      repeat (4)
+        @(posedge clk);
+      expect_register(BUF_ROWS + 4 * 9, (77 << 16) | 64,
+                      $sformatf("restore race, message taken at edge %0d of the write, which was captured at edge 0 and done at edge %0d",
+                                offset, response.end_cycle - capture));
+
+      // the picture again from block (0, 0)
+      write_lists(race_set);
+      commit(race_set);
+      push_picture(race_set, 1, 1, 0);
+      wait_drained_within(5000, $sformatf("restore race, message taken at edge %0d of the write", offset));
+    end
+    $display("rowdone: restore race, message taken at edges %0d to %0d of the BUF_ROWS[9] write, which was captured at edge 0 and done at edges %0d to %0d",
+             first_offset, last_offset, first_end, last_end);
+    checked.push_back($sformatf("rowdone: restore write of BUF_ROWS[9] at 58 rows and the message of 64 rows of the same tag at edges %0d to %0d of the write, count 64 and the whole picture searched each time",
+                                first_offset, last_offset));
+  endtask
+
   // row-done messages, buffer reuse, margin, a jump past released rows
   task automatic test_rowdone();
     int reuse[4];
     int jump_set;
     int unsigned rows_word;
+    restore_race();
     for (int step = 0; step < 4; step++)
       reuse[step] = add_set(reuse_lists(step));
     configure(128, 64, 3, 8);
@@ -1019,12 +1232,12 @@ module divot_tb;
     // unissued at a jump is never fetched. The jump is repeated at each phase of
     // the scoreboard's eight-cycle turn, so every tile is visited in the cycle
     // after the claim.
-    jump_set = add_set(jump_lists());
-    for (int p = 0; p < 8; p++)
-      store_picture(list_sets[jump_set].entry[p / 4][p % 4].buffer, list_sets[jump_set].entry[p / 4][p % 4].tag);
     reg_write(MARGIN, 4);
-    write_lists(jump_set);
     for (int phase = 0; phase < 8; phase++) begin
+      jump_set = add_set(jump_lists(phase));
+      for (int p = 0; p < 8; p++)
+        store_picture(list_sets[jump_set].entry[p / 4][p % 4].buffer, list_sets[jump_set].entry[p / 4][p % 4].tag);
+      write_lists(jump_set);
       set_jump_rows(jump_set, 60);
       commit(jump_set);
       push_block(make_block(0, 0, 1, jump_set, 0));
@@ -1214,7 +1427,10 @@ module divot_tb;
           value = (value & 'hF0F0F0F0) | random_range(random_state, 0, 8)
                   | (random_range(random_state, 0, 8) << 8);
         reg_write(rw_address[r], value);
-        expect_register(rw_address[r], value & rw_mask[r], "read back");
+        if (rw_address[r] == BUF_ROWS + 44)
+          expect_register(rw_address[r], (board_tag[11] << 16) | board_count[11], "read back");
+        else
+          expect_register(rw_address[r], value & rw_mask[r], "read back");
       end
     for (int a = 0; a < 8; a++) begin
       reg_write(unmapped[a], next_random(random_state));
@@ -1327,7 +1543,7 @@ module divot_tb;
     if (core) begin
       if (fabric)
         fabric_reset(12);
-      rst_n = 0;
+      drive_rst_n(0);
       reset_start = cycle;
       abort_blocks = 1;
       block_queue.delete();
@@ -1340,7 +1556,7 @@ module divot_tb;
       push_picture(set_index, 2, 2, 0);
       repeat (38)
         @(negedge clk);
-      rst_n = 1;
+      drive_rst_n(1);
       reset_end = cycle;
 
       // an access in the first cycle after the reset ends
@@ -1378,6 +1594,51 @@ module divot_tb;
     ahb_idle_percent = 30;
   endtask
 
+  // an address waits on m_axi_arready when rst_n falls between two clk edges
+  task automatic reset_with_address_waiting();
+    int set_index;
+    int high_edges;
+    set_index = add_set(single_lists());
+    configure(64, 32, 1, 8);
+    store_set_pictures(set_index);
+    write_lists(set_index);
+    commit(set_index);
+    arready_low_percent = 100;
+    push_picture(set_index, 1, 1, 0);
+    while (m_axi_arvalid !== 1'b1)
+      @(posedge clk);
+    repeat (3)
+      @(posedge clk);
+    #(0.3 * clk_period);
+    drive_rst_n(0);
+    abort_blocks = 1;
+    block_queue.delete();
+    high_edges = 0;
+    repeat (40) begin
+      @(posedge clk);
+      if (m_axi_arvalid !== 1'b0)
+        high_edges++;
+    end
+    @(negedge clk);
+    drive_rst_n(1);
+    abort_blocks = 0;
+    arready_low_percent = 0;
+    if (high_edges > 0)
+      fail($sformatf("m_axi_arvalid high at %0d of the 40 clk edges of a core reset that came while an address waited",
+                     high_edges));
+
+    // the design goes on after the reset
+    read_after_reset(LAMBDA, 0, 0, "LAMBDA after a core reset with an address waiting");
+    wait_core_reset_done();
+    write_bases();
+    configure(64, 32, 1, 8);
+    write_lists(set_index);
+    commit(set_index);
+    push_picture(set_index, 1, 1, 0);
+    wait_drained();
+    checked.push_back("resets: rst_n falls between clk edges while an address waits on m_axi_arready, m_axi_arvalid low at every edge of the 40-cycle reset");
+  endtask
+
   task automatic test_resets();
     int set_index;
     int third_set;
@@ -1385,6 +1646,7 @@ module divot_tb;
     int results_before;
     int unsigned value;
     ahb_response_t response;
+    reset_with_address_waiting();
     set_index = add_set(restore_lists());
     store_picture(1, 'h41);
     start_reconstruction(2, 'h42, 2, 8, 20);
@@ -1444,12 +1706,12 @@ module divot_tb;
     commit(set_index);
     push_picture(set_index, 1, 1, 0);
     wait_accepted(blocks_accepted + 1);
-    rst_n = 0;
+    drive_rst_n(0);
     abort_blocks = 1;
     block_queue.delete();
     repeat (core_reset_minimum())
       @(negedge clk);
-    rst_n = 1;
+    drive_rst_n(1);
     abort_blocks = 0;
     read_after_reset(LAMBDA, 0, 0, "LAMBDA after a core reset that followed a switch");
     wait_core_reset_done();
@@ -1535,12 +1797,12 @@ module divot_tb;
         if (fabric)
           fabric_reset(fabric_cycles);
         if (core) begin
-          rst_n = 0;
+          drive_rst_n(0);
           abort_blocks = 1;
           block_queue.delete();
           repeat (core_cycles)
             @(negedge clk);
-          rst_n = 1;
+          drive_rst_n(1);
           abort_blocks = 0;
         end else begin
           while (fabric_reset_left == 0)
@@ -1631,6 +1893,37 @@ module divot_tb;
     checked.push_back("tall: a 32x20 picture after the wrap");
   endtask
 
+  // PIC_SIZE grown after a picture in raster order, with no list switch after it, so the window
+  // cache keeps the old size and no burst may follow
+  task automatic grown_size(int height);
+    list_set_t lists;
+    int grown_set;
+    int bursts_before;
+    lists = empty_lists();
+    add_entry(lists, 0, 0, 'h70, 0, 1);
+    add_entry(lists, 0, 1, 'h71, 1, 1);
+    grown_set = add_set(lists);
+    configure(128, height, 3, 8);
+    store_set_pictures(grown_set);
+    write_lists(grown_set);
+    commit(grown_set);
+    push_picture(grown_set, 1, 1, 1);
+    wait_drained();
+    repeat (200)
+      @(posedge clk);
+
+    bursts_before = bursts_checked;
+    $display("STEP cycle %0d: PIC_SIZE from 128x%0d to 4000x1548 with no list switch", cycle, height);
+    configure(4000, 1548, 3, 8);
+    repeat (3000)
+      @(posedge clk);
+    if (bursts_checked != bursts_before)
+      fail($sformatf("%0d bursts in the 3000 cycles after PIC_SIZE grew from 128x%0d to 4000x1548 with no list switch",
+                     bursts_checked - bursts_before, height));
+    checked.push_back($sformatf("%s: 128x%0d picture, then PIC_SIZE 4000x1548 with no lists and no blocks, no burst in 3000 cycles",
+                                test_name, height));
+  endtask
+
   // PIC_SIZE written between pictures while the window stands at the old
   // picture's last block
   task automatic test_resize(int old_width, int old_height, int new_width, int idle);
@@ -1649,6 +1942,9 @@ module divot_tb;
       back = 1;
     if ($value$plusargs("latency=%d", memory_latency))
       ;
+    if (test_name == "resize")
+      for (int step = 0; step < 2; step++)
+        grown_size((step == 0) ? 41 : 20);
     old_set = add_set(tall_lists());
     configure(old_width, old_height, 2, 8);
     store_set_pictures(old_set);

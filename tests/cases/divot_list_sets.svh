@@ -153,13 +153,23 @@ function automatic list_set_t reuse_lists(int step);
 endfunction
 
 // eight pictures whose memory is written but whose row-done messages are late,
-// so that only BUF_ROWS releases them
-function automatic list_set_t jump_lists();
+// so that only BUF_ROWS releases them, new ones in each phase because a restore
+// write of the stored tag cannot lower the count
+function automatic list_set_t jump_lists(int phase);
   list_set_t lists;
   int buffers[8] = '{0, 1, 2, 4, 6, 8, 10, 11};
   lists = empty_lists();
   for (int p = 0; p < 8; p++)
-    add_entry(lists, p / 4, buffers[p], 8'hA0 + buffers[p], p % 4, 0);
+    add_entry(lists, p / 4, buffers[p], ((phase == 0) ? 8'hA0 : 8'h10 * phase) + buffers[p], p % 4, 0);
+  return lists;
+endfunction
+
+// restore race, buffer 9 still being reconstructed and buffer 4 complete
+function automatic list_set_t race_lists();
+  list_set_t lists;
+  lists = empty_lists();
+  add_entry(lists, 0, 9, 8'd77, 0, 0);
+  add_entry(lists, 1, 4, 8'hC4, 0, 1);
   return lists;
 endfunction
 
