@@ -4,9 +4,9 @@ Divot-ME integration notes
 
 Divot-ME is delivered as one hardened top level, ``divot_me``, holding eight placements of one
 hardened tile, ``divot_tile``. It is delivered in two revisions that differ only in the memory
-port's pins and the ``res_`` and ``m_axi_`` budgets, because the top-level floorplan's rev B awaits
-the NoC bridge's approval. Ports and registers are given in Divot-ME interface, and the design in
-Divot-ME specification.
+port's pins and the budgets of the ``res_`` outputs and the ``m_axi_`` port, because the top-level
+floorplan's rev B awaits the NoC bridge's approval. Ports and registers are given in Divot-ME
+interface, and the design in Divot-ME specification.
 
 
 Hand-off views
@@ -97,13 +97,20 @@ mean clock arrival at the design's registers. Each port group is closed against 
      - 319
      - 45%
      - 319
-   * - ``res_``
+   * - ``res_`` outputs
      - east
      - ``clk``
      - 38%
      - 269
      - 50%
      - 355
+   * - ``res_ready``
+     - east
+     - ``clk``
+     - 38%
+     - 269
+     - 38%
+     - 269
    * - ``m_axi_``
      - north (A), east middle (B)
      - ``clk``
@@ -127,9 +134,8 @@ mean clock arrival at the design's registers. Each port group is closed against 
      - 1,250
 
 In ``shift`` mode each port gets 40% of the 10 ns period. The loop filter's through-bus keeps its
-fixed latency of two cycles at its owner's budgets. The ``res_`` outputs meet the rev B budget of 50%
-in both revisions. The ready input ``res_ready`` meets 50% only in rev B, so in rev A mode decision
-must drive it within 38% of the period.
+fixed latency of two cycles at its owner's budgets. The ``res_`` outputs meet the rev B budget of
+50% in both revisions. Mode decision must drive ``res_ready`` within 38% of the period in both.
 
 
 Reset sequencing
@@ -186,12 +192,14 @@ picture-start block does. Software restores the state before the encoder resumes
    and commit them.
 #. The encoder restarts that picture from block (0, 0) with ``cb_pic_start``.
 
-Row-done messages may keep arriving during step 3. A message and a BUF_ROWS write that reach a
-buffer's entry in the same cycle resolve to the write. A later message with the same tag raises the
-count and never lowers it, and one with another tag replaces the entry. A BUF_ROWS count that is too
-low therefore only delays refills until the next message, but a stale tag holds them until the tag
-matches, so only the buffer's current tag is written. An entry left at its reset values releases
-no refill of a picture that is not marked complete until the next message for that buffer arrives.
+Row-done messages may keep arriving during step 3. A message or BUF_ROWS write with the entry's tag
+raises the count and never lowers it, and one with another tag replaces the entry. A message and a
+write that reach the entry in the same cycle take effect in that order. A write that restores a
+count can meet a later message of the same picture in either order, and the larger count stands. A
+BUF_ROWS count that is too low only delays refills until the next message, but a stale tag holds
+them until the tag matches, so only the buffer's current tag is written. An entry left at its reset
+values releases no refill of a picture that is not marked complete until the next message for that
+buffer arrives.
 
 
 Rev A and rev B

@@ -44,13 +44,14 @@ Clocks, resets and scan
      - 1
      -
      -
-     - fabric clock, 2.5 ns in ``func``, 10 ns in ``shift``
+     - fabric clock, 2.5 ns in ``func``, 10 ns in ``shift``. It may stop between accesses while
+       neither reset is asserted.
    * - ``hresetn``
      - in
      - 1
      - ``hclk``
      -
-     - fabric reset, active low, released synchronously to ``hclk``
+     - fabric reset, active low, asserted asynchronously and released synchronously to ``hclk``
    * - ``scan_en``
      - in
      - 1
@@ -196,7 +197,8 @@ Through-bus
      - 512
      - ``clk``
      - not reset
-     - ``recon_in_data`` of a valid beat two cycles later, held while valid is low
+     - ``recon_in_data`` of a valid beat two cycles later, held while valid is low, except at the
+       ``clk`` edge at which a core reset takes effect
 
 The latency is two cycles for each beat, whether beats are isolated or back to back.
 
@@ -253,9 +255,9 @@ Results
 There is one result for every accepted block, in acceptance order. The fields are valid with
 ``res_valid``. A list with no entries gives list-valid 0 and all its other fields 0. The search,
 cost and tie rules are given in Divot-ME specification, Search pass and cost, and Merge and result
-queue. While ``res_ready`` is high, ``res_valid`` for a block rises at most 18 ``clk`` edges after
-the edge that takes its 16th row. At most four accepted blocks hold a result entry, and no block is
-accepted without one.
+queue. While ``res_ready`` is high from the edge that takes a block's 16th row, ``res_valid`` for
+that block rises at most 18 ``clk`` edges after that edge. At most four accepted blocks hold a
+result entry, and no block is accepted without one.
 
 Memory port
 -----------
@@ -350,6 +352,14 @@ and its high 128 bits group column 2 tx + 1. A buffer holds Wp x ceil(H / 8) til
 The design reads only tiles that the row scoreboard has released (Divot-ME specification, Row
 scoreboard) and no tile outside the picture. Bursts end by the design's count of 8 beats, whatever
 ``m_axi_rlast`` says.
+
+A faulty or stray beat sets STATUS.axi_error when the read-data slice passes it on. Up to three
+beats can be ahead of it there, and every beat of a burst waits for two landing credits of its tile.
+While no pass is in flight, the bit is therefore set at most 12 ``clk`` edges after the beat's
+handshake, and because the core samples STATUS no earlier than the fourth ``clk`` edge after a
+read's address phase, a STATUS read that starts 9 ``clk`` cycles or more after the handshake shows
+it. While passes are in flight this wait has no fixed bound, since a tile writes landing groups only
+into banks that the search leaves free.
 
 Row-done messages
 -----------------
@@ -477,7 +487,8 @@ An address phase is captured at a rising ``hclk`` edge with ``ahb_hsel``, ``ahb_
 SEQ and ``ahb_hready`` high. Each register access crosses to the core domain and back, so its data
 phase has wait states whose number depends on the phase of the two clocks, and the count is not
 specified. An access gets ERROR when its size is not a word, or when the fabric end sees the core
-domain in reset (Resets).
+domain in reset (Resets). A write that gets ERROR is not done, unless a core reset caught it in
+flight (Concurrent requests).
 
 
 Registers
@@ -543,12 +554,14 @@ Any address not listed reads 0 and ignores writes with OKAY. Reset values apply 
    * - 0x0C0 + 4b
      - BUF_ROWS[b], b = 0 to 15
      - RW
-     - [11:0] completed rows, [23:16] tag. A write sets both, a read gives the live scoreboard.
+     - [11:0] completed rows, [23:16] tag. A read gives the live scoreboard. A write with the stored
+       tag keeps the larger of the two counts, and one with another tag sets both.
      - 0
    * - 0x100
      - SLOT_MAP
      - RO
-     - nibble t: buffer index held by tile t (0 when empty)
+     - nibble t: buffer index of tile t's picture. A tile that a drop emptied keeps its last index,
+       and all are 0 after reset.
      - 0
    * - 0x104
      - SLOT_VALID
@@ -571,8 +584,11 @@ check runs. A picture-start block is held until the check has passed. The list s
 copies the shadow set to the active set and clears the bit. The first block after a core reset is
 held in the same way, whether or not it carries ``cb_pic_start``.
 
-PIC_SIZE and LAMBDA are used as they stand by the passes and refills. They are written only between
-pictures, while no pass is in flight, and which value a pass in flight would use is not specified.
+The passes use PIC_SIZE and LAMBDA as they stand. The window cache (claim cursor, slot pairs, read
+addresses and release rows) takes the picture size from PIC_SIZE at the start of each list switch,
+when no burst is in flight, so a PIC_SIZE write between pictures never reaches the finished
+picture's claims and bursts. PIC_SIZE and LAMBDA are written only between pictures, while no pass is
+in flight, and which value a pass in flight would use is not specified.
 MARGIN takes effect for release decisions from the cycle after the write. BUF_BASE[b] is written
 only while buffer b is named in neither list set. The tile assignment that SLOT_MAP shows follows
 Divot-ME specification, Slot map and list switch. A reused buffer can show in two tiles, under its
@@ -601,7 +617,9 @@ means that either order can occur and both are correct.
    * - refill completion and the acceptance of a block that needs the pair, same cycle
      - Order free. The block is accepted in that cycle or a later one.
    * - row-done message and list switch, same cycle
-     - Order free. The scoreboard keeps all 16 buffers whatever the lists hold.
+     - Order free. The scoreboard keeps all 16 buffers whatever the lists hold. A drop that meets
+       the switch can take effect between its steps, and which free tile each new picture then takes
+       is not specified.
    * - row-done message and the release check of a pair of the same buffer
      - Order free. The change withdraws the release of the tiles holding that buffer for one cycle,
        and the pair is released at its tile's next turn once the count allows it. The tiles are
@@ -615,9 +633,10 @@ means that either order can occur and both are correct.
        but in neither active list
      - The old picture leaves its tile, which becomes empty.
    * - BUF_ROWS write and row-done message for the same buffer, same cycle
-     - The write wins. The buffer takes the written tag and count. A message taken at the port is
-       registered once before it reaches the table, and the write crosses from ``hclk``, so the
-       order is free at the ports.
+     - The message takes effect first and then the write, so a write with the message's tag keeps
+       the larger of the two counts, and one with another tag sets the written tag and count. A
+       message taken at the port is registered twice before it reaches the table, and the write
+       crosses from ``hclk``, so the order is free at the ports.
    * - BUF_ROWS write and row-done message for different buffers
      - Both take effect.
    * - shadow list write and a pass in flight
@@ -642,23 +661,24 @@ means that either order can occur and both are correct.
      - Normal AHB-Lite pipelining. The second address phase is captured when ``ahb_hready`` is
        high, and its access starts after the first completes.
    * - AHB access and core reset
-     - An access gets ERROR while the fabric end sees the core domain in reset, which includes the
-       first ``hclk`` cycle after ``rst_n`` rises. An access in flight when the core reset takes
-       effect ends with ERROR, or with OKAY and, for a read, the data from before the reset. Its
-       write may or may not have been done, and the reset clears the register in either case.
+     - An access gets ERROR while the fabric end sees the core domain in reset, which includes an
+       access captured at the first or second ``hclk`` edge after ``rst_n`` rises. An access in
+       flight when the core reset takes effect ends with ERROR, or with OKAY and, for a read, the
+       data from before the reset. Its write may or may not have been done, and the reset clears the
+       register in either case.
    * - AHB access and fabric reset
      - The transfer is dropped with no response, since the bus master is reset too. The slave
-       takes no write data while ``hresetn`` is low, so a write cut in its data phase before it
-       has been passed to the core is dropped and never written with other data. A write already
-       passed on is done once.
+       passes a write to the core only if ``hresetn`` was high at the edge that sampled its data and
+       is still high at the next, so a write cut in its data phase before it has been passed on is
+       dropped and never written with other data. A write already passed on is done once.
    * - AHB access in the first cycle after ``hresetn`` rises
      - Captured. Its data phase is extended until the fabric logic is out of reset and the core
        transfer has completed.
    * - AHB access soon after the core reset ends
      - ERROR until the fabric end has seen the release, at most 3 ``hclk`` cycles after the core
        domain leaves reset, and normal after that.
-   * - SLOT_MAP or SLOT_VALID read and list switch, same cycle
-     - The read returns the value before or after the switch, never a mix.
+   * - SLOT_MAP or SLOT_VALID read and list switch
+     - A read while commit_pending is 1 can show the new tile assignment part done.
 
 
 Resets
@@ -666,10 +686,11 @@ Resets
 
 The core domain is in reset from the third ``clk`` edge after ``rst_n`` falls to the third edge
 after it rises. The fabric domain is in reset from the second ``hclk`` edge after ``hresetn`` falls
-to the second edge after it rises, except that for the AHB address capture and ``ahb_hreadyout`` it
-is in reset in every cycle in which ``hresetn`` is low at the edge. No port accepts or offers a
-transfer while the logic behind it is in reset. A transfer taken in the three cycles after ``rst_n``
-falls is lost to the reset.
+to the second edge after it rises, and is out of reset in the cycle after that edge, except that for
+the AHB address capture, ``ahb_hreadyout`` and ``ahb_hresp`` it is in reset in every cycle in which
+``hresetn`` is low at the edge. No port accepts or offers a transfer while the logic behind it is in
+reset, and ``m_axi_arvalid`` is also low while ``rst_n`` is low, from its fall, as AXI4 requires. A
+transfer taken in the three cycles after ``rst_n`` falls is lost to the reset.
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,7 @@ Levels, clocks and modes
      - active low, assertion and release synchronized to ``clk``
    * - ``hresetn``
      - fabric reset
-     - active low, released synchronously to ``hclk`` by the bus
+     - active low, asserted asynchronously and released synchronously to ``hclk`` by the bus
    * - ``func``
      - functional mode
      - ``scan_en`` = 0
@@ -312,10 +312,19 @@ list_error. Shadow list writes and COMMIT writes are ignored while the commit bi
 check runs.
 
 A picture-start block is held until the check has passed and no pass and no refill is in flight. The
-switch then copies the shadow set to the active set, clears the commit bit, clears every window
-(the new picture starts at block row 0), and assigns tiles. The assignment is made at the switch
-from the slot map as it stands then. An accepted pass carries its tiles' list membership and
-reference indices until its result leaves, and a switch cannot reach a pass in flight.
+switch then copies the shadow set to the active set, clears the commit bit, clears every window (the
+new picture starts at block row 0), and assigns tiles. The assignment is made at the switch from the
+slot map as it stands then. It steps through the distinct pictures three times in 24 cycles
+(residents that keep their tile, a tile for each new picture, then the new active set one picture a
+cycle), and the commit bit clears at its last step. A drop that meets the switch can take effect
+between its steps, and which free tile each new picture then takes is not specified. An accepted
+pass carries its tiles' list membership and reference indices until its result leaves, and a switch
+cannot reach a pass in flight.
+
+At the start of the switch, when no burst is in flight, the window cache takes the picture size from
+PIC_SIZE for its claim cursor, slot pairs, read addresses and release rows, so a PIC_SIZE write
+between pictures never reaches the finished picture's claims and bursts. The passes and the tiles'
+``cfg_`` use PIC_SIZE and LAMBDA as they stand.
 
 A picture is identified by its buffer index and tag. At a switch the distinct pictures of the new
 set are taken in list order (L0 entries, then L1 entries) and assigned as follows:
@@ -323,8 +332,9 @@ set are taken in list order (L0 entries, then L1 entries) and assigned as follow
 #. A picture whose buffer and tag match a resident keeps that tile.
 #. Otherwise it takes the empty tile with the lowest index.
 #. Otherwise it replaces a resident that the new set does not name: the highest temporal layer
-   first, then the one assigned at the earliest list switch, then the lowest tile index. Tiles
-   filled in one switch count as equally old.
+   first, then the one that took its tile at the earliest list switch (a switch at which it keeps
+   its tile does not count), then the lowest tile index. Tiles filled in one switch count as equally
+   old.
 
 Entries that name one buffer describe one picture and must agree in tag, temporal layer and complete
 flag, and a list names a buffer at most once. A picture that is in both lists uses one tile. A
@@ -339,13 +349,14 @@ Row scoreboard
 
 The scoreboard keeps a tag and a completed row count for each of the 16 picture buffers, whether or
 not the buffer is resident, so a row-done message that comes before its picture has a tile is kept.
-The row-done inputs enter a register at the south edge, and the message is registered again before it
-updates the table. A message with the buffer's stored tag keeps
-the larger of the two counts. A message with another tag sets the new tag and restarts the count
-from the message, so a reused buffer cannot release a refill from its previous picture. A BUF_ROWS
-write sets a buffer's tag and count directly, which restores the scoreboard after a core reset, and
-wins over a message that updates the same buffer in the same cycle. ``rowdone_ready`` is high
-whenever the core domain is out of reset.
+The row-done inputs enter a register at the south edge, and the message is registered again before
+it updates the table. A message with the buffer's stored tag keeps the larger of the two counts. A
+message with another tag sets the new tag and restarts the count from the message, so a reused
+buffer cannot release a refill from its previous picture. A BUF_ROWS write restores the scoreboard
+after a core reset. With the stored tag it keeps the larger of the two counts, and with another tag
+it sets the written tag and count. When a message and a write reach one entry in the same cycle, the
+message takes effect first and then the write. ``rowdone_ready`` is high whenever the core domain is
+out of reset.
 
 A tile's refill of one pair is released as a whole. The pair reads picture rows up to y1, its last
 window row inside the picture, and is released when the buffer's tag equals the picture's tag and
@@ -381,20 +392,19 @@ If the waiting block's position leaves the cursor behind or more than eight pair
 restarts at the first searched pair. The cursor's block row has nine bits, so that after the last
 pair of block row 255 (a picture of 4081 to 4095 rows) it moves on to row 256 and stops there
 instead of wrapping to row 0. It fetches a pair only while the pair's block row and its column
-both lie inside the picture's present size, so a PIC_SIZE write that narrows the picture between
-pictures never makes it claim a pair beyond the new width. A pair that its slot still holds when
-the cursor reaches it again is skipped, not fetched again, so memory bandwidth is not spent twice
-on one pair. In raster order at a constant picture size the cursor never reaches such a pair, and
-every tile then reads each burst of each pair of a picture once. Only a restart after a PIC_SIZE
-change between pictures brings the cursor back onto a held pair.
+both lie inside the picture. A pair that its slot still holds when the cursor reaches it again is
+skipped, not fetched again, so memory bandwidth is not spent twice on one pair. In raster order the
+cursor never reaches such a pair, and every tile then reads each burst of each pair of a picture
+once.
 
-Each tile has a lane that issues the bursts of its claimed pairs, band by band from the top, once the
-scoreboard has released the pair for that tile. A burst's deadline is the pair's distance from the
-window base, then the burst's index within the pair. A tree of three registered levels picks the
-earliest deadline, ties to the lower tile. Because the tree's result is three edges old, the grant is
-checked against the winner's present request. All tiles in a list share the block position, so the
-bursts of one pair interleave over the tiles band by band, which the landing buffer's drain of half a
-beat a cycle needs.
+Each tile has a lane that issues the bursts of its claimed pairs, band by band from the top, once
+the scoreboard has released the pair for that tile. A burst's deadline is the pair's distance from
+the window base, then the burst's index within the pair. A tree of three registered levels picks the
+earliest deadline, ties to the lower tile. Because the tree's result is three edges old, the grant
+is checked against the winner's present request, and a tile whose burst has just been issued is not
+granted again in the next three cycles, until the tree has compared its new request. All tiles in a
+list share the block position and so the deadlines, and the bursts of a pair's refill therefore go
+to the tiles in turn, band by band, which the landing buffer's drain of half a beat a cycle needs.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +503,7 @@ first stage stands in a 4 um column that ends 50 um from the west edge, and the 
 column that starts 150 um from the east edge, which gives the long middle segment a whole cycle. The
 stages are not retimed, and the valid bits are not gated. The first data stage is clock-gated by
 ``recon_in_valid`` and the second by the first stage's valid bit, so a lone beat still leaves after
-two cycles and the data are held while valid is low.
+two cycles and the data change only when a beat arrives.
 
 The middle segment is driven by BUFx12f (LVT) repeaters, one beside each first-stage register and
 the others at a 100 um pitch, and its nets are routed on M6 and M7. The valid bit's reset gate and
@@ -508,18 +518,25 @@ The AHB-Lite slave runs on ``hclk``. All registers are in the core domain and ar
 four-phase request and acknowledge handshake with held data. The core end drives a one-cycle strobe
 on the core register bus, and each unit answers its own addresses in the next cycle. The answers
 are ORed. Each end sees the other domain's reset through a synchronizer and abandons a transfer
-cleanly. The AHB address capture and ``ahb_hreadyout`` take ``hresetn`` directly as a synchronous
-reset. An address phase in the first cycle after ``hresetn`` rises is therefore captured. Its data
-phase is extended until the register logic is out of reset and the core transfer has completed.
+cleanly. The AHB address capture, ``ahb_hreadyout`` and ``ahb_hresp`` take ``hresetn`` directly as a
+synchronous reset, so they are in reset in every cycle in which ``hresetn`` is low at the edge. An
+address phase in the first cycle after ``hresetn`` rises is therefore captured. Its data phase is
+extended until the register logic is out of reset and the core transfer has completed.
 
 The slave ignores ``ahb_haddr[1:0]`` and serves SEQ like NONSEQ. ``ahb_hrdata`` changes only at the
 end of a read and is not reset. An access gets ERROR while the fabric end sees the core domain in
-reset, which includes the first ``hclk`` cycle after ``rst_n`` rises. An access that the core reset
-catches in flight ends with ERROR, or with OKAY and, for a read, the data from before the reset.
+reset, which includes an access captured at the first or second ``hclk`` edge after ``rst_n`` rises.
+An access that the core reset catches in flight ends with ERROR, or with OKAY and, for a read, the
+data from before the reset.
 
-The slave takes no write data while ``hresetn`` is low. A fabric reset drops a transfer in flight,
-and a write that it cuts in its data phase, before the slave has passed it to the core, is dropped
-and never written with other data. A write already passed on completes in the core.
+``hresetn`` is asserted asynchronously, as AHB-Lite allows, and released synchronously to ``hclk``.
+A bus master that is reset stops driving the write data, so the slave samples the write data at an
+``hclk`` edge of the data phase together with a register copy of ``hresetn``, and passes the access
+to the core at the next edge only if that copy shows ``hresetn`` high and the pin is still high. The
+sample takes one ``hclk`` cycle of every data phase that crosses to the core. A fabric reset drops a
+transfer in flight, and a write that it cuts in its data phase, before the slave has passed it to
+the core, is dropped and never written with other data. A write already passed on completes in the
+core.
 
 
 Latency
@@ -547,9 +564,9 @@ port.
    * - 16
      - merge second level into the result queue's output register, ``res_valid``
 
-A last row that finds a row waiting ahead of it in the skid buffer leaves one edge later. The
-largest latency in the workload run is 17 edges against the limit of 18. The bound holds while
-``res_ready`` is high.
+A last row that finds a row waiting ahead of it in the skid buffer leaves one edge later. While
+``res_ready`` is high from the edge that takes a block's 16th row, ``res_valid`` for that block
+rises at most 18 ``clk`` edges after that edge. The largest latency in the workload run is 17 edges.
 
 
 Throughput
@@ -638,15 +655,18 @@ edge, so every unit enters and leaves reset together.
      - the window cache
 
 Each copy drives its units' synchronous resets and gates their ready and valid outputs, which
-therefore change only at a clock edge. The core domain is in reset from the third ``clk`` edge after
-``rst_n`` falls to the third edge after it rises, and no port accepts or offers a transfer in that
-time. A transfer taken in the three cycles after ``rst_n`` falls is lost, and the minimum reset
-length covers it. The tiles' logic follows two edges later, through the spine's register and the
-tile's own. Rows accepted in the first cycle after the spine leaves reset reach the tiles' input
-registers after the tiles have left reset. The fabric domain is in reset from the second ``hclk``
-edge after ``hresetn`` falls to the second after it rises, except for the AHB address capture and
-``ahb_hreadyout`` (Register block and clock crossing). Both clocks must run while either reset is
-asserted.
+therefore change only at a clock edge, except that ``m_axi_arvalid`` is gated by the ``rst_n`` pin
+as well. It is low while ``rst_n`` is low, from its fall, as AXI4 requires of ARVALID during
+ARESETn, and stays low until the memory copy releases. The core domain is in reset from the third
+``clk`` edge after ``rst_n`` falls to the third edge after it rises, and no port accepts or offers a
+transfer in that time. A transfer taken in the three cycles after ``rst_n`` falls is lost, and the
+minimum reset length covers it. The tiles' logic follows two edges later, through the spine's
+register and the tile's own. Rows accepted in the first cycle after the spine leaves reset reach the
+tiles' input registers after the tiles have left reset. The fabric domain is in reset from the
+second ``hclk`` edge after ``hresetn`` falls to the second after it rises, and is out of reset in
+the cycle after that edge, except that for the AHB address capture, ``ahb_hreadyout`` and
+``ahb_hresp`` it is in reset in every cycle in which ``hresetn`` is low at the edge (Register block
+and clock crossing). Both clocks must run while either reset is asserted.
 
 Only control state is reset (valid bits, counters, pointers, registers of the register map). Wide
 data registers and SRAM contents are not, and the window pairs are invalid after a core reset. A
@@ -954,7 +974,7 @@ of the middle of the east edge, next to the arbiter. In rev A the pins are about
 and the budget leaves 60% of the period (425 ps). In rev B they are within 40 um and the budget
 leaves 48% (340 ps). The same registers serve both revisions. The ``res_`` registers stand at the
 east edge. Their outputs are closed in rev A against the rev B budget of 50%, and their ready input
-meets it only after the rev B ECO (Rev B ECO). The first through-bus stage and
+``res_ready`` keeps its budget of 38% in both revisions. The first through-bus stage and
 its clock gate stand within 50 um of the west edge, and the input registers at the west edge.
 
 
@@ -1119,20 +1139,16 @@ configuration's list of open items is empty.
 Rev B ECO
 =========
 
-Rev B changes the ``res_`` budgets (38% to 50%) and the ``m_axi_`` budgets (40% to 52%), and moves
-the memory port from the north edge to the middle of the east edge. The clock tree, the outline,
-the RTL and all other pins are frozen, and one tile master still serves all eight places. At most
-4% of the top's instances and 2% of the tile's may be added or moved. The base is the rev A top's
-68,968 instances other than fill and tap cells (68,960 cells and the 8 tiles), so the limit is
-2,758. The tile is not changed.
+Rev B changes the budget of the ``res_`` outputs (38% to 50%) and the ``m_axi_`` budgets (40% to
+52%), and moves the memory port from the north edge to the middle of the east edge. The clock tree,
+the outline, the RTL and all other pins are frozen, and one tile master still serves all eight
+places. At most 4% of the top's instances and 2% of the tile's may be added or moved. The base is the
+rev A top's 70,650 instances other than fill and tap cells (70,642 cells and the 8 tiles), so the
+limit is 2,826. The tile is not changed.
 
 Rev A prepares for it with the memory-port registers near the middle of the east edge, the free
-30 um band on that edge, and spare tracks in the east spine. The ``res_`` outputs meet 50% in rev A.
-Their ready input does not. The result queue's output registers are clocked about 70 ps before the
-mean arrival, and rev A's hold repair, made against the 38% budget, padded the shared part of
-``res_ready``'s fan-out with hold buffers. With the rev B budgets the rev A layout misses setup from
-``res_ready`` by 44.4 ps at sign-off (66 endpoints). The memory port on its north pins still meets
-52% at sign-off.
+30 um band on that edge, and spare tracks in the east spine. The ``res_`` outputs meet 50% in rev A,
+and ``res_ready`` keeps its 38% budget in both revisions.
 
 The ECO is ``flow/me/8_revb.tcl``, run by ``make me-revb-eco`` on the routed rev A top
 (``7_eco``). It times with the rev B budgets throughout.
@@ -1140,16 +1156,10 @@ The ECO is ``flow/me/8_revb.tcl``, run by ``make me-revb-eco`` on the routed rev
 #. Every cell that drives a clock net is kept from the repairs and locked in place, with its net.
    Without the lock, legalization moved two leaf buffers of the spine's tree beside the memory
    port's moved cells.
-#. The 64 hold buffers in ``res_ready``'s fan-out are taken out. The hold repair below pads again
-   where the rev B setup slack allows.
 #. The 316 ``m_axi_`` pins move into the middle 30 um of the east edge, on every other track of M4
    and M6 and clear of the M6 straps, in the order of the rows of the logic that each one serves.
    Each port's buffer moves beside its pin, a constant output's tie cell with it, and an inverter
-   between them with them. Repeaters that stand more than 20 um off the new way are taken out (38).
-#. Two of the result queue's lower row of gates hung on a buffer in its upper row, 45 um away. Every
-   load of ``res_ready``'s fan-out on a late path that lies more than 20 um from its driver moves to
-   the nearest repeater of the same polarity in the same tree, which carries the same signal (4
-   loads).
+   between them with them. Repeaters that stand more than 20 um off the new way are taken out (44).
 #. Setup and hold are repaired with the logic kept (sizes, buffers and cloned gates only), and cells
    on late paths may move nearer their loads. The changed nets are then routed and detail-routed,
    and repaired in rounds on extracted wires.
@@ -1158,7 +1168,7 @@ The frozen items are checked by the sign-off command against rev A's routed layo
 (sizes, buffers, inverter pairs, cloned gates and swaps of like pins only), the clock tree's cells,
 places and sinks, every pin's shape but the memory port's, and the outline. The order of pins
 along the east edge changes where the memory port fills the band, so it is not held. The added and
-moved cells are a goal of the rev B configuration (at most 2,758). Both revisions are delivered.
+moved cells are a goal of the rev B configuration (at most 2,826). Both revisions are delivered.
 
 
 Protocol models
@@ -1299,9 +1309,10 @@ rowdone run, never reached that state.
 
 Within raster order, a proof of the prefetch (Proofs for surviving mutants, ``prefetch_held``)
 shows that the claim cursor never restarts onto a pair that its slot holds, for pictures of at most
-4080 rows whose size stays the same. The two cases that it leaves out were faults of the RTL as
-frozen at commit 3898f48, found with the testbench. Their bench runs, ``tall`` and ``resize``
-(Divot-ME bench runs, Runs), failed on it and pass on the fixed RTL:
+4080 rows. The window cache changes the picture size only at a list switch (Slot map and list
+switch). Two faults of the RTL as frozen at commit 3898f48, found with the testbench, lie outside
+the proof. Their bench runs, ``tall`` and ``resize`` (Divot-ME bench runs, Runs), failed on it and
+pass on the present RTL:
 
 - A picture of 4081 to 4095 rows stopped the block stream. After the last pair of block row 255 the
   cursor's block row wrapped to 0, the cursor restarted at the window's first pair, and it waited on
@@ -1310,8 +1321,8 @@ frozen at commit 3898f48, found with the testbench. Their bench runs, ``tall`` a
 - A PIC_SIZE write that narrowed the picture between pictures let the cursor, still at the old
   picture's last window, claim pairs beyond the new width, and the lanes read tiles outside the
   picture (Divot-ME interface, Memory port). The next picture's list switch cleared the slots, so
-  its results were right. Fixed by a check of the pair column against the width in the cursor's
-  test for a pair inside the picture.
+  its results were right. The cursor's test for a pair inside the picture compares the pair column
+  with the width, and the window cache takes the picture size only at a list switch.
 
 Decisions
 ---------
@@ -1330,8 +1341,9 @@ The models settled the following rules, which the sections above state where the
   every window is cleared at the switch (Slot map and list switch).
 - A resident that no active list names is dropped when a row-done message or BUF_ROWS write names
   its buffer with another tag (Slot map and list switch).
-- A row-done message with the stored tag keeps the larger count, and a BUF_ROWS write wins over a
-  message for the same buffer in the same cycle (Row scoreboard).
+- A row-done message or BUF_ROWS write with the stored tag keeps the larger count, and when a
+  message and a write reach one entry in the same cycle the message takes effect first (Row
+  scoreboard).
 - A pair is released as a whole, one tile is evaluated a cycle, and a change of the buffer's entry
   withdraws the release for a cycle (Row scoreboard).
 - One claim cursor serves all tiles, deadlines are the pair's distance from the window base and then
