@@ -136,6 +136,10 @@ export ME_ECO_GATE_DELAYS ?= u_through_east.u_data_gate.u_icg -1 u_through_west.
 # down to this hold slack at FF, in ps
 export ME_ECO_INPUT_REGISTERS ?= u_through_west.out_data*
 export ME_ECO_INPUT_HOLD_MARGIN ?= 20
+# current-block input paths under this hold slack at FF (ps) get one more
+# buffer of this cell in the ECO
+export ME_ECO_BLOCK_HOLD_MARGIN ?= 10
+export ME_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 # a buffer on a late path that stands this far off the way from its driver
 # to its loads (um) is taken out after the placement repair and again on the
 # routed design

@@ -129,6 +129,32 @@ if {[llength $detoured]} {
 # again when the edits close
 repair_timing -setup
 
+# Hold of the current-block input paths. The sign-off timing reads their
+# hold at FF about 5 ps below this stage (cb_data[16] -0.03 ps where this
+# stage read +5.0 ps), because its extraction puts the mean clock arrival,
+# which the port budgets count from, later. Each such path under the margin
+# gets one more buffer in front of its register.
+set hold_master [$db findMaster $::env(ME_ECO_HOLD_BUFFER)]
+set hold_margin $::env(ME_ECO_BLOCK_HOLD_MARGIN)
+set padded {}
+foreach path [find_timing_paths -from [get_ports cb_* -filter "direction == input"] -path_delay min \
+        -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    set register [$block findInst [get_full_name [get_property $pin instance]]]
+    set input [$register findITerm [get_property $pin lib_pin_name]]
+    set name eco_hold[llength $padded]
+    set buffer [odb::dbInst_create $block $hold_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $output
+    $input disconnect
+    $input connect $output
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend padded $name
+}
+puts "current-block input paths padded for hold: [llength $padded]"
+
 source $::env(FLOW_HOOKS)/eco_close.tcl
 
 # filler back into the gaps that the edits opened
