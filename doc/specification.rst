@@ -1045,7 +1045,12 @@ The tree stage's hold repair, made on estimated wires, leaves nine or ten buffer
 ``recon_in_`` path and 46 ps or more of hold at FF. In flat timing across the hierarchy the mean
 arrival includes the tiles' registers and lies later than the spine's, so these paths have less
 setup there than at the top. The ECO stage takes off the hold buffers that the fast corner can spare,
-the longest first, down to 20 ps of hold on each path (1,200 buffers).
+the longest first, down to 20 ps of hold on each path (1,129 buffers).
+
+The current-block input paths go the other way. Their input delay counts from the mean clock
+arrival, which the sign-off extraction puts about 5 ps later than the flow's, so the sign-off timing
+reads their hold at FF about 5 ps below the flow. The ECO stage puts one more buffer in front of
+each register whose hold from a ``cb_`` input is under 10 ps at FF in the flow's timing (8 paths).
 
 Power grid
 ==========
