@@ -1148,7 +1148,7 @@ Rev B changes the budget of the ``res_`` outputs (38% to 50%) and the ``m_axi_``
 52%), and moves the memory port from the north edge to the middle of the east edge. The clock tree,
 the outline, the RTL and all other pins are frozen, and one tile master still serves all eight
 places. At most 4% of the top's instances and 2% of the tile's may be added or moved. The base is the
-rev A top's 70,650 instances other than fill and tap cells (70,642 cells and the 8 tiles), so the
+rev A top's 70,658 instances other than fill and tap cells (70,650 cells and the 8 tiles), so the
 limit is 2,826. The tile is not changed.
 
 Rev A prepares for it with the memory-port registers near the middle of the east edge, the free
