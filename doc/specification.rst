@@ -1103,10 +1103,11 @@ as one shape, the analysis took each tile's 89 mA at the middle of its straps an
 Layout status
 =============
 
-Both levels are routed to GDS and have been through whole sign-off runs, the tile in
-``runs/top_signoff_5.rst`` and the top in ``runs/top_signoff_6.rst``. Both give SIGNOFF PASS. The
-top's setup and hold figures rest on the tile's timing views and on the SRAM's typical-only view,
-and are estimates to that extent.
+Both levels are routed to GDS. The tile gives SIGNOFF PASS (``runs/top_signoff_7.rst``). The top's
+whole sign-off run on the layout of 911c683 passes every timing, layout and function check that
+had ended, and fails port skew at the ``recon_out`` port registers, so the top is not signed off.
+The top's setup and hold figures rest on the tile's timing views and on the SRAM's typical-only
+view, and are estimates to that extent.
 
 .. list-table::
    :header-rows: 1
@@ -1117,28 +1118,28 @@ and are estimates to that extent.
      - Top
    * - setup slack, SS (sign-off)
      - +57.3 ps
-     - +21.5 ps
+     - +20.9 ps
    * - hold slack (sign-off)
      - +11.5 ps
-     - +5.1 ps (FF), +13.2 ps (SS)
+     - +2.0 ps (FF), +10.4 ps (SS)
    * - port skew of the clk port registers, SS (sign-off)
      - within limit
-     - 29.0 ps (limit 35.45 ps)
+     - 47.5 ps (limit 35.45 ps), missed
    * - flat setup and hold across the hierarchy (own check)
      -
-     - +0.9 ps (SS), +5.1 ps (FF)
+     - +3.6 ps (SS), +5.8 ps (FF)
    * - static drop, VDD and VSS (sign-off)
      - within 1.0%
-     - 1.21% and 1.11% (limit 1.5%)
+     - not measured on this layout
    * - power, TT, sustained workload (sign-off)
-     - 62.28 mW
-     - 558.19 mW, tiles included
+     - 62.37 mW
+     - passes the check, figure not recorded
    * - synthesized cells
      - 33,911
-     - 37,682
+     - 38,596
 
-The top's layout is the routed design with the ECO stage's changes (see Clock tree), and the
-configuration's list of open items is empty.
+The top's layout is the routed design with the ECO stage's changes (see Clock tree). The
+configuration's open items are the port skew above and rev B's flat setup.
 
 
 Rev B ECO
