@@ -49,6 +49,9 @@ free memory fell to 2 GB or less. By 18:10 it had passed::
     PASS  placement, gatesim (24 of 24), rtl, mutants, grid, macros, power, parasitics, electrical
     PASS  slack        36 of 36 items passed, 2926 s
     PASS  corners, drc
+    FAIL  clocks       15 of 16 items passed, 9997 s
+        fail port_skew/func/SS/clk: 0.047501 ns (at most 0.03545), u_through_east.out_data[132]$_DFF_P_/CLK at 0.4646, mean 0.4171; 512 of 1731 port registers over
+    PASS  constrained, exceptions, sdc
 
 =========  ======  ==========  ==========
 Mode       Corner  Setup (ps)  Hold (ps)
@@ -60,11 +63,11 @@ shift      SS      +314.9      +18.7
 shift      FF      +527.1      +4.3
 =========  ======  ==========  ==========
 
-(worst slack of each report in the run's ``timing/`` folder). Its
-``clocks``, ``ir`` and remaining checks had not ended. The clock tree is
-frozen from rev A, whose run fails port skew at the ``recon_out`` port
-registers (``top_signoff_7``), so rev B's port skew is expected to fail the
-same way; it was not measured here. Rev B is not signed off.
+(worst slack of each report in the run's ``timing/`` folder). Port skew
+fails as in rev A, whose clock tree rev B keeps frozen (``top_signoff_7``).
+Its ``ir``, ``routing``, ``goals`` and ``record`` checks had not ended when
+this record was written, and the run was stopped at the session's end. Rev
+B is not signed off.
 
 Own checks
 ----------
@@ -73,11 +76,14 @@ Own checks
 
     PASS scan chains / scan shift         17 chains, 0 failing
     FAIL flat func SS: setup slack -18.4 ps at u_wincache.u_ar_channel.fifo_count[1]$_DFF_P_/D
+    PASS flat func FF                     setup +118.2 ps, hold +5.8 ps (SS hold +18.7 ps)
+    PASS flat shift SS / FF               setup +314.9 / +527.1 ps, hold +18.7 / +5.8 ps
+    PASS clock                            clk skew 83.0 ps, insertion 511.5 ps (limits 120, 650)
+    PASS slvt divot_tile / divot_me       18.13% / 11.18% (limit 32%)
 
 The flat timing reads the memory port's ready path at -18.4 ps, where the
 sign-off run reads +21.0 ps over the whole design. Read flat, the mean clock
 arrival counts the tiles' own registers and lies later than the sign-off
 command's, and the port budget counts from it, so the registers at the east
 edge have less room. The row ``check-flat-revb`` in ``signoff/pending``
-carries the new figure. The remaining own checks of rev B (clock spread and
-SLVT share) had not ended.
+carries the new figure.

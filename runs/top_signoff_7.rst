@@ -67,6 +67,11 @@ Whole run
     PASS  corners, drc, grid, exceptions, constrained, sdc, macros
     FAIL  clocks       15 of 16 items passed, 9487 s
         fail port_skew/func/SS/clk: 0.047528 ns (at most 0.03545), u_through_east.out_data[126]$_DFF_P_/CLK at 0.4646, mean 0.4171; 512 of 1731 port registers over
+    PASS  ir           2 of 2 items passed, 10290 s
+    PASS  routing, levels, goals
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=562.09 setup_slack_ns=0.020935 hold_slack_ns=0.001952 synth_cells=38588
+    SIGNOFF FAIL divot_me (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, faults, record
 
 =========  ======  ==========  ==========
 Mode       Corner  Setup (ps)  Hold (ps)
@@ -90,10 +95,11 @@ layout of ``top_signoff_6`` that left the stage within the limit (29.0 ps
 port skew); on this layout's tree it does not. Taking a second buffer off
 (about 12 ps at SS) would bring the registers near the limit but cost the
 gate's enable its setup, which was not tried. The miss stands in
-``signoff/pending``. The run's ``ir``, ``routing``, ``levels``, ``goals``
-and ``record`` checks had not ended when this record was written, so rev A
-is not signed off and ``runs/signoff.csv`` keeps the figures of
-``top_signoff_6``.
+``signoff/pending``, and rev A is not signed off. The static drop is 1.04%
+on VDD (7.29 mV) and 1.11% on VSS (7.75 mV) against the top's 1.5%, and the
+power 562.1 mW at TT on the workload. The run took 2 h 57 min beside the rev
+B run and the own checks; its figures replace those of ``top_signoff_6`` in
+``runs/signoff.csv``.
 
 The mutation check caught 28 of 30 in its main draw (26 needed) and 18 of
 20 in control logic (14 needed). Two survivors are new: 13, bit 0 of the
