@@ -52,6 +52,8 @@ free memory fell to 2 GB or less. By 18:10 it had passed::
     FAIL  clocks       15 of 16 items passed, 9997 s
         fail port_skew/func/SS/clk: 0.047501 ns (at most 0.03545), u_through_east.out_data[132]$_DFF_P_/CLK at 0.4646, mean 0.4171; 512 of 1731 port registers over
     PASS  constrained, exceptions, sdc
+    PASS  ir           2 of 2 items passed, 10439 s
+    PASS  lvs          7 of 7 items passed, 10691 s
 
 =========  ======  ==========  ==========
 Mode       Corner  Setup (ps)  Hold (ps)
@@ -65,8 +67,10 @@ shift      FF      +527.1      +4.3
 
 (worst slack of each report in the run's ``timing/`` folder). Port skew
 fails as in rev A, whose clock tree rev B keeps frozen (``top_signoff_7``).
-Its ``ir``, ``routing``, ``goals`` and ``record`` checks had not ended when
-this record was written, and the run was stopped at the session's end. Rev
+Its ``routing``, ``levels``, ``goals`` and ``record`` checks had not ended
+at 18:38, when the run was stopped to land, so the sign-off's own count of
+added and moved cells was not reported. The static drop is 1.28% on VDD and
+1.13% on VSS (limit 1.5%). Rev
 B is not signed off.
 
 Own checks
