@@ -131,7 +131,7 @@ export ME_TILE_INSERTION ?= 250
 # delay buffers on the through-bus stages' clock gates, gate and count
 export ME_THROUGH_GATE_DELAYS ?= u_through_west.u_data_gate.u_icg 1 u_through_east.u_data_gate.u_icg 3
 # and the change of each count on the routed design
-export ME_ECO_GATE_DELAYS ?= u_through_east.u_data_gate.u_icg -1 u_through_west.u_data_gate.u_icg -1
+export ME_ECO_GATE_DELAYS ?= u_through_east.u_data_gate.u_icg -2 u_through_west.u_data_gate.u_icg -1
 # the registers whose input paths give up hold buffers on the routed design,
 # down to this hold slack at FF, in ps
 export ME_ECO_INPUT_REGISTERS ?= u_through_west.out_data*
@@ -152,6 +152,9 @@ export ME_HOLD_MARGIN ?= 5
 export ME_REVB_PIN_BAND ?= 30
 export ME_REVB_BUFFER_DEPTH ?= 2
 export ME_DETOUR_REVB ?= 20
+# setup margin (ps) that the rev B repairs give the clk inputs, for the
+# later mean clock arrival of flat timing across the hierarchy
+export ME_REVB_FLAT_MARGIN ?= 35
 
 # routing settings
 export ME_SIGNAL_LAYERS ?= M2-M7

@@ -60,10 +60,12 @@ foreach name $spare {
     odb::dbNet_destroy $output
 }
 
-# Delay buffers off the through-bus stages' clock gates. Three on the second
-# stage's gate put the recon_out port registers 47.6 ps after the mean
-# arrival at sign-off, and the one on the first stage's gate put the recon_in
-# port registers 38.9 ps after it (limit 35.45). The same change made at the
+# Delay buffers off the through-bus stages' clock gates. With one of the
+# three on the second stage's gate taken off, the recon_out port registers
+# stood 47.5 ps after the mean arrival at sign-off on the layout of 911c683,
+# and the gate's enable kept 47 ps of setup slack at this stage, so two come
+# off (about 21 ps each at SS). The one on the first stage's gate put the
+# recon_in port registers 38.9 ps after the mean (limit 35.45). The same change made at the
 # tree stage was taken back by the repairs after it and cost 8.7 ps
 # elsewhere, so it is made here, where the placed and routed paths stay as
 # they are. It follows the hold buffers' removal, so that the first stage's

@@ -158,6 +158,40 @@ proc inst_middle {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Moves the -max input delays of one clock's ports later by margin (ps),
+# for repairs that must leave that much more room on the input paths; the
+# constraints as read are given back by restore_input_delays with the
+# returned lines. The delays are taken from the constraints as this
+# session holds them, so each keeps its reference pin.
+proc later_input_delays {clock margin} {
+    set file [file join $::env(BUILD_DIR) later_input_delays.sdc]
+    write_sdc -digits 4 $file
+    set input [open $file]
+    set lines [split [read $input] \n]
+    close $input
+    file delete $file
+    set kept {}
+    set pattern "^set_input_delay (\[-0-9.\]+) (-clock \\\[get_clocks \\{$clock\\}\\\] -max .*)$"
+    foreach line $lines {
+        if {[regexp $pattern $line -> delay rest]} {
+            # a second delay on the same edge adds to the first
+            set rest [string map {{ -add_delay} {}} $rest]
+            lappend kept "set_input_delay $delay $rest"
+            eval "set_input_delay [expr {$delay + $margin}] $rest"
+        }
+    }
+    if {[llength $kept] == 0} {
+        error "no -max input delay of $clock in the constraints"
+    }
+    puts "[llength $kept] -max input delays of $clock moved $margin ps later"
+    return $kept
+}
+proc restore_input_delays {lines} {
+    foreach line $lines {
+        eval $line
+    }
+}
+
 source $::env(FLOW_HOOKS)/eco_open.tcl
 
 # each port with its chain, and the middle of the logic at its far end
@@ -244,11 +278,21 @@ source $::env(FLOW_HOOKS)/eco_place.tcl
 # below time them again. Estimating every net instead read the unchanged
 # ones slower than their extracted wires, and the repair then resized 16,089
 # cells.
+#
+# Flat timing of the whole hierarchy counts the port budgets from the mean
+# clock arrival over the tiles' registers too, which lies later than the
+# mean over the spine's registers that this stage counts from. On the rev B
+# layout of 911c683 it read 31 ps less setup slack than this stage from
+# m_axi_arready and 14 ps less from res_ready, and missed by 18.4 ps. The
+# repairs therefore time the clk inputs later by a margin; the constraints
+# as read come back before the reports.
+set flat_inputs [later_input_delays clk $::env(ME_REVB_FLAT_MARGIN)]
 source $::env(FLOW_HOOKS)/eco_repair.tcl
 source $::env(FLOW_HOOKS)/eco_close.tcl
 
 # rounds of repair on extracted wires, each routed again
 source $::env(FLOW_HOOKS)/eco_routed.tcl
+restore_input_delays $flat_inputs
 
 filler_placement $::env(ME_FILL_CELLS)
 global_connect
