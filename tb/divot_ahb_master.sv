@@ -2,7 +2,7 @@
 
 module divot_ahb_master (
   input  wire        hclk,
-  output reg         hresetn,
+  output wire        hresetn,
   output reg         ahb_hsel,
   output reg  [11:0] ahb_haddr,
   output reg  [1:0]  ahb_htrans,
@@ -29,15 +29,16 @@ module divot_ahb_master (
   longint       address_start = 0;
   longint       data_start = 0;
   int           other_wait_left = 0;
+  reg           hresetn_q = 0;
   reg [1:0]     owner_q = 0;
   reg           other_ready_q = 1;
   int unsigned  random_state = 32'h31415927;
 
+  assign hresetn = hresetn_q & ~hresetn_cut;
   assign ahb_hready = (owner_q == 2'd2) ? other_ready_q :
                       (owner_q == 2'd1 || owner_q == 2'd3) ? ahb_hreadyout : 1'b1;
 
   initial begin
-    hresetn = 0;
     ahb_hsel = 0;
     ahb_haddr = 0;
     ahb_htrans = 0;
@@ -94,13 +95,14 @@ module divot_ahb_master (
       data_owner = NOBODY;
       other_wait_left = 0;
       fabric_reset_left--;
-      hresetn <= 0;
+      hresetn_q <= 0;
       ahb_hsel <= 0;
       ahb_htrans <= 2'b00;
       owner_q <= 0;
       other_ready_q <= 1;
       if (fabric_reset_left == 0) begin
-        hresetn <= 1;
+        hresetn_cut = 0;
+        hresetn_q <= 1;
         drive_next_address();
       end
     end else if (ahb_hready) begin

@@ -93,7 +93,7 @@ module divot_axi_slave (
         end
       end
 
-      arready_q <= !chance(random_state, arready_low_percent);
+      arready_q <= !chance(random_state, arready_low_percent) && !arready_hold_low;
 
       // a beat once offered stays until taken
       if (m_axi_rvalid && !m_axi_rready) begin

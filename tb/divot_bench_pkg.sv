@@ -130,10 +130,12 @@ package divot_bench_pkg;
   bit core_in_reset = 1;
   bit checks_armed = 0;
   int fabric_reset_left = 0;
+  bit hresetn_cut = 0;
 
   // stimulus settings
   int     memory_latency = 120;
   int     arready_low_percent = 0;
+  bit     arready_hold_low = 0;
   int     rvalid_gap_percent = 0;
   int     res_ready_low_percent = 0;
   int     res_ready_hold_low = 0;

@@ -18,6 +18,7 @@ module divot_tb;
   localparam int SLOT_MAP = 'h100;
   localparam int SLOT_VALID = 'h104;
   localparam int TARGET = 'h07C;
+  localparam int NEIGHBOUR = 'h078;
 
   // clocks and resets
   real clk_period = 0.709;
@@ -625,6 +626,12 @@ module divot_tb;
   endtask
 
   task automatic fabric_reset(int cycles);
+    fabric_reset_left = cycles + 1;
+  endtask
+
+  // hresetn falls at once, between hclk edges, as AHB-Lite allows
+  task automatic fabric_reset_now(int cycles);
+    hresetn_cut = 1;
     fabric_reset_left = cycles + 1;
   endtask
 
@@ -1339,6 +1346,20 @@ module divot_tb;
     checked.push_back($sformatf("backpressure: 352x144 picture, %0d window moves with the memory port idle, each second block of a center pair after a gap",
                                 idle_moves));
     checked.push_back("backpressure: the claimed slot pair and the queue entry of its one reader in flight in all 64 pairs");
+
+    // address channel held off at a picture start
+    memory_latency = 20;
+    configure(64, 32, 5, 8);
+    commit(move_set);
+    arready_hold_low = 1;
+    push_picture(move_set, 1, 2, 0);
+    while (m_axi_arvalid !== 1'b1)
+      @(posedge clk);
+    repeat (300)
+      @(posedge clk);
+    arready_hold_low = 0;
+    wait_drained_within(20000, "backpressure: m_axi_arready held low for 300 cycles at a picture start");
+    checked.push_back("backpressure: m_axi_arready low for 300 cycles while eight tiles ask for their first pairs, the waiting address held, then every burst and result checked");
   endtask
 
   // The second block of each center pair waits out the landing pair's refill, eight bursts of
@@ -1729,6 +1750,80 @@ module divot_tb;
     wait_drained();
     check_slot_map("after a core reset that followed a switch");
     checked.push_back("resets: core reset right after a switch, new lists, L1 from tile 2 alone with far centers");
+
+    fabric_cuts_in_accesses();
+  endtask
+
+  // hresetn falls between hclk edges at every clk cycle of a register write or read. The cut
+  // access may be done or dropped, but a later access must neither repeat it nor see stale data.
+  task automatic fabric_cuts_in_accesses();
+    ahb_response_t response;
+    int duration;
+    int unsigned kept;
+    int unsigned neighbour;
+    int writes_done;
+    int writes_dropped;
+    writes_done = 0;
+    writes_dropped = 0;
+    kept = next_random(random_state) & 'h0107FF0F;
+    neighbour = next_random(random_state) & 'h0107FF0F;
+    reg_write(TARGET, kept);
+    reg_write(NEIGHBOUR, neighbour);
+    ahb_idle_percent = 0;
+    @(posedge hclk);
+    ahb_access(0, TARGET, 0, 2, response);
+    duration = int'(response.end_cycle - response.start_cycle);
+    for (int offset = 0; offset <= duration + 2; offset++) begin
+      bit write;
+      int number;
+      int first;
+      int unsigned value;
+      ahb_response_t first_response;
+      write = offset % 2 == 0;
+      value = next_random(random_state) & 'h0107FF0F;
+      @(posedge hclk);
+      number = ahb_post(write, TARGET, value, 2, 0);
+      repeat (offset)
+        @(negedge clk);
+      #(0.37 * hclk_period);
+      fabric_reset_now(fabric_reset_minimum());
+      while (fabric_reset_left > 2)
+        @(negedge clk);
+
+      // a read in the first cycle after hresetn rises
+      first = ahb_post(0, TARGET, 0, 2, 0);
+      ahb_wait(number, response);
+      ahb_wait(first, first_response);
+      if (first_response.outcome != AHB_OKAY)
+        fail($sformatf("offset %0d: read after hresetn fell in a %s ended %s", offset,
+                       write ? "write" : "read", first_response.outcome.name()));
+      else if (!write && response.outcome == AHB_OKAY && response.data !== kept)
+        fail($sformatf("offset %0d: read cut by hresetn ended OKAY with %h, not %h", offset,
+                       response.data, kept));
+      else if (write && response.outcome == AHB_OKAY && first_response.data !== value)
+        fail($sformatf("offset %0d: L1_ENTRY[7] reads %h after a write of %h that ended OKAY", offset,
+                       first_response.data, value));
+      else if (first_response.data !== kept && !(write && first_response.data === value))
+        fail($sformatf("offset %0d: L1_ENTRY[7] reads %h after hresetn fell in a %s, expected %h%s",
+                       offset, first_response.data, write ? "write" : "read", kept,
+                       write ? $sformatf(" or the written %h", value) : ""));
+      else begin
+        if (write && first_response.data === value)
+          writes_done++;
+        else if (write)
+          writes_dropped++;
+        kept = first_response.data;
+      end
+
+      // the next write goes elsewhere and leaves the cut entry alone
+      neighbour = next_random(random_state) & 'h0107FF0F;
+      reg_write(NEIGHBOUR, neighbour);
+      expect_register(NEIGHBOUR, neighbour, $sformatf("offset %0d: write after a cut access", offset));
+      expect_register(TARGET, kept, $sformatf("offset %0d: entry of the cut access", offset));
+    end
+    ahb_idle_percent = 30;
+    checked.push_back($sformatf("resets: hresetn falls between hclk edges at each of %0d clk cycles of a register write or read, %0d cut writes done and %0d dropped, the read after each sees the old or the written value, and a later write changes no other entry",
+                                duration + 3, writes_done, writes_dropped));
   endtask
 
   // minimum reset lengths at every cycle of an AHB-to-core transfer
