@@ -1,14 +1,15 @@
-# proofs for three surviving mutants of the sign-off mutation check and for
-# the AHB slave's write data at a fabric reset; make formal runs them all.
-# Each proof has a task with a bad input (resets below the interface's minimum,
-# a window that moves back, or a fall of hresetn that the slave sees an edge
-# late), which must fail, so a run passes only when the proof holds and that
-# task finds its counterexample. prefetch_held also runs the two cases that it
-# leaves out, which must fail as well. FORMAL_AHB_SLAVE selects the copy of
-# me_ahb_slave that ahb_write_data proves.
+# proofs for three mutants of the sign-off mutation check and for the AHB
+# slave's write data at a fabric reset; make formal runs them all.
+# Each proof has a task with a bad input or check (tile_ref_l1 compared outside
+# L1, resets below the interface's minimum, a window that moves back, or a fall
+# of hresetn that the slave sees an edge late), which must fail, so a run passes
+# only when the proof holds and that task finds its counterexample.
+# prefetch_held also runs the two cases that it leaves out, which must fail as
+# well. FORMAL_AHB_SLAVE selects the copy of me_ahb_slave that ahb_write_data
+# proves.
 FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT ?= 1800
-FORMAL_PROOFS := slot_map_reset register_reset prefetch_held ahb_write_data
+FORMAL_PROOFS := slot_map_ref_l1 register_reset prefetch_held ahb_write_data
 FORMAL_AHB_SLAVE ?= rtl/me/me_ahb_slave.v
 
 formal_root := $(CURDIR)
@@ -19,7 +20,7 @@ formal: $(addprefix formal-,$(FORMAL_PROOFS))
 
 $(FORMAL_BUILD)/slot_map_mut.v: rtl/me/wc_slot_map.v tests/formal/mutant_source.py
 	@mkdir -p $(FORMAL_BUILD)
-	python3 tests/formal/mutant_source.py 95 $< $@
+	python3 tests/formal/mutant_source.py 95 $< $@ wc_slot_map_mutant
 
 $(FORMAL_BUILD)/register_mut.v: rtl/me/me_registers.v tests/formal/mutant_source.py
 	@mkdir -p $(FORMAL_BUILD)
@@ -40,8 +41,8 @@ if [ $$status -ne 0 ]; then echo "formal $(1): FAIL (status $$status), see $(FOR
 echo "formal $(1): PASS (the proof holds and every expected failure fails)"
 endef
 
-formal-slot_map_reset: $(FORMAL_BUILD)/slot_map_mut.v tests/formal/slot_map_reset.sby tests/formal/slot_map_reset.sv
-	$(call formal_run,slot_map_reset,proof short)
+formal-slot_map_ref_l1: $(FORMAL_BUILD)/slot_map_mut.v rtl/me/wc_slot_map.v tests/formal/slot_map_ref_l1.sby tests/formal/slot_map_ref_l1.sv
+	$(call formal_run,slot_map_ref_l1,proof bare)
 
 formal-register_reset: $(FORMAL_BUILD)/register_mut.v tests/formal/register_reset.sby tests/formal/register_reset.sv \
   tb/cells/ICGx1_ASAP7_75t_R.v

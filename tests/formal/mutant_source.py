@@ -6,22 +6,22 @@ Each mutant is an exact text replacement that must match once; the script
 fails when the RTL no longer holds the text, so a proof never runs on a
 mutant that was not built.
 
-usage: mutant_source.py NUMBER RTL_FILE OUT_FILE
+A module name after the files renames the copy's module, so that a proof can
+instantiate the copy next to the RTL.
+
+usage: mutant_source.py NUMBER RTL_FILE OUT_FILE [MODULE]
 """
+import re
 import sys
 
-# 95: the switch-time write of tile 3's L1 reference index is enabled during
-# the slot map's reset; it is the last assignment, so it overrides the reset
-# value (wc_slot_map, active set)
-M95_OLD = """        ref_l1[t] <= 3'd0;
-        older[t] <= 8'd0;
-      end
-    end else begin"""
-M95_NEW = """        ref_l1[t] <= 3'd0;
-        older[t] <= 8'd0;
-      end
-      ref_l1[3] <= dist_ref_l1[step_dist];
-    end else begin"""
+# 95: bit 0 of the reset value of every tile's L1 reference index inverted
+# (wc_slot_map, active set)
+M95_OLD = """        ref_l0[t] <= 3'd0;
+        ref_l1[t] <= 3'd0;
+        older[t] <= 8'd0;"""
+M95_NEW = """        ref_l0[t] <= 3'd0;
+        ref_l1[t] <= 3'd1;
+        older[t] <= 8'd0;"""
 
 # 105: the reset select of the handshake state is stuck at 0: the state
 # always takes its next value, while ack and creg_valid are still cleared by
@@ -86,9 +86,9 @@ MUTANTS = {
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in MUTANTS:
-        sys.exit("usage: mutant_source.py {%s} RTL_FILE OUT_FILE" % ",".join(MUTANTS))
-    number, source, target = sys.argv[1:]
+    if len(sys.argv) not in (4, 5) or sys.argv[1] not in MUTANTS:
+        sys.exit("usage: mutant_source.py {%s} RTL_FILE OUT_FILE [MODULE]" % ",".join(MUTANTS))
+    number, source, target = sys.argv[1:4]
     with open(source) as f:
         text = f.read()
     for old, new in MUTANTS[number]:
@@ -96,6 +96,10 @@ def main():
         if count != 1:
             sys.exit("mutant %s: the text to replace occurs %d times in %s" % (number, count, source))
         text = text.replace(old, new)
+    if len(sys.argv) == 5:
+        text, count = re.subn(r"^module \w+", "module " + sys.argv[4], text, flags=re.M)
+        if count != 1:
+            sys.exit("mutant %s: %s holds %d modules, not one" % (number, source, count))
     with open(target, "w") as f:
         f.write(text)
 
