@@ -1032,10 +1032,11 @@ Each through-bus stage has a clock gate that takes its clock a subtree, about 20
 crosses 450 um of spine, and the first stage's registers capture the ``recon_in_`` ports at their
 45% budget. Delay buffers (BUFx4, SLVT) on the gates' clock inputs clock each stage that much later.
 The tree stage puts one on the first stage's gate and three on the second's, which gives the
-second gate's enable its setup through the repairs that follow. The ECO stage then takes one of the
+second gate's enable its setup through the repairs that follow. The ECO stage then takes two of the
 three off on the routed design, since the second stage's registers are also the ``recon_out_``
-port registers and three buffers put them 47.6 ps after the mean arrival at SS, beyond the port
-skew limit of 5% of the period (35.45 ps). It also takes the first stage's buffer off: with it, the
+port registers, which must lie within 5% of the period (35.45 ps) of the mean arrival. With three
+buffers they stood 47.6 ps after it at SS, and with two, 47.5 ps on the layout of 911c683. Each buffer is about 21 ps at SS, and the gate's enable keeps 27 ps of setup at the ECO
+stage with one. The ECO stage also takes the first stage's buffer off. With it, the
 ``recon_in_`` port registers lay 38.9 ps after the mean arrival at SS on the layout after the
 claim cursor fix (30.8 ps on the layout before it), and the ``recon_in_`` paths have setup to
 spare (+107 ps at SS at sign-off with the buffer). The ECO stage does this after it has taken off
@@ -1104,9 +1105,12 @@ Layout status
 =============
 
 Both levels are routed to GDS. The tile gives SIGNOFF PASS (``runs/top_signoff_7.rst``). The top's
-whole sign-off run on the layout of 911c683 passes 29 of its 30 checks and fails port skew at the ``recon_out`` port registers, so the top is not signed off.
-The top's setup and hold figures rest on the tile's timing views and on the SRAM's typical-only
-view, and are estimates to that extent.
+whole sign-off run on the layout of adcca7d passes all 30 of its checks, port skew among them, but
+its verdict is FAIL because ``signoff/pending`` still listed the port skew, which the command
+rejects once nothing fails under a row (``runs/top_signoff_8.rst``). The row is gone, and rev A is
+signed off only once a whole run without it gives SIGNOFF PASS. The top's setup and hold figures
+rest on the tile's timing views and on the SRAM's typical-only view, and are estimates to that
+extent.
 
 .. list-table::
    :header-rows: 1
@@ -1120,13 +1124,13 @@ view, and are estimates to that extent.
      - +20.9 ps
    * - hold slack (sign-off)
      - +11.5 ps
-     - +2.0 ps (FF), +10.4 ps (SS)
+     - +1.3 ps (FF), +9.2 ps (SS)
    * - port skew of the clk port registers, SS (sign-off)
      - within limit
-     - 47.5 ps (limit 35.45 ps), missed
+     - 28.2 ps (limit 35.45 ps)
    * - flat setup and hold across the hierarchy (own check)
      -
-     - +3.6 ps (SS), +5.8 ps (FF)
+     - +3.2 ps (SS), +5.8 ps (FF)
    * - static drop, VDD and VSS (sign-off)
      - within 1.0%
      - 1.04% and 1.11% (limit 1.5%)
@@ -1135,10 +1139,9 @@ view, and are estimates to that extent.
      - 562.1 mW, tiles included
    * - synthesized cells
      - 33,911
-     - 38,596
+     - 38,588
 
-The top's layout is the routed design with the ECO stage's changes (see Clock tree). The
-configuration's open items are the port skew above, in each revision, and rev B's flat setup.
+The top's layout is the routed design with the ECO stage's changes (see Clock tree).
 
 
 Rev B ECO
@@ -1148,7 +1151,7 @@ Rev B changes the budget of the ``res_`` outputs (38% to 50%) and the ``m_axi_``
 52%), and moves the memory port from the north edge to the middle of the east edge. The clock tree,
 the outline, the RTL and all other pins are frozen, and one tile master still serves all eight
 places. At most 4% of the top's instances and 2% of the tile's may be added or moved. The base is the
-rev A top's 70,658 instances other than fill and tap cells (70,650 cells and the 8 tiles), so the
+rev A top's 70,657 instances other than fill and tap cells (70,649 cells and the 8 tiles), so the
 limit is 2,826. The tile is not changed.
 
 Rev A prepares for it with the memory-port registers near the middle of the east edge, the free
@@ -1167,7 +1170,10 @@ The ECO is ``flow/me/8_revb.tcl``, run by ``make me-revb-eco`` on the routed rev
    between them with them. Repeaters that stand more than 20 um off the new way are taken out (44).
 #. Setup and hold are repaired with the logic kept (sizes, buffers and cloned gates only), and cells
    on late paths may move nearer their loads. The changed nets are then routed and detail-routed,
-   and repaired in rounds on extracted wires.
+   and repaired in rounds on extracted wires. These repairs time every ``clk`` input 35 ps later
+   than its budget. Flat timing across the hierarchy counts the budgets from the mean arrival over
+   the tiles' registers as well, which lies later, and on the layout of 911c683 it read 31 ps less
+   setup from ``m_axi_arready`` than the ECO stage and missed by 18.4 ps.
 
 The frozen items are checked by the sign-off command against rev A's routed layout: ports, logic
 (sizes, buffers, inverter pairs, cloned gates and swaps of like pins only), the clock tree's cells,
