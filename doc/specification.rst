@@ -1105,7 +1105,7 @@ Layout status
 =============
 
 Both levels are routed to GDS. The tile gives SIGNOFF PASS (``runs/top_signoff_7.rst``). The top's
-whole sign-off run on the layout of adcca7d passes all 30 of its checks, port skew among them, but
+whole sign-off run on the layout of adcca7d passes every design item, port skew among them, but
 its verdict is FAIL because ``signoff/pending`` still listed the port skew, which the command
 rejects once nothing fails under a row (``runs/top_signoff_8.rst``). The row is gone, and rev A is
 signed off only once a whole run without it gives SIGNOFF PASS. The top's setup and hold figures

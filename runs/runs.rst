@@ -42,9 +42,10 @@ top_signoff_7, c5a1614         divot_me    GDS             +4.27     0          
 top_signoff_7, 911c683         divot_me    GDS, sign-off   +20.9     0           +2.0      27           0            180,321
 top_revb_2, 911c683            divot_me    GDS, sign-off   +21.0     0           +4.3      --           0            --
 top_signoff_8, adcca7d         divot_me    GDS, sign-off   +20.9     0           +1.3      27           0            180,321
+top_revb_3, adcca7d            divot_me    GDS, sign-off   +21.0     0           +1.4      --           0            180,374
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
-Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5, top_signoff_6, top_revb_1, top_signoff_7 (911c683), top_revb_2 and top_signoff_8 is the sign-off command's; the other rows give the
+Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5, top_signoff_6, top_revb_1, top_signoff_7 (911c683), top_revb_2, top_signoff_8 and top_revb_3 is the sign-off command's; the other rows give the
 flow's own extracted or estimated timing. tile_route_1's sign-off run read
 +65.6 ps setup and +12.3 ps hold.
 

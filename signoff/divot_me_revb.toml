@@ -39,7 +39,7 @@ keep = ["ports", "logic", "clock_tree", "pins", "outline"]
 except = ["m_axi_*"]
 reason = "rev B moves the memory port to the middle of the east edge; every other pin, the outline, the clock tree and the logic stay as in rev A"
 
-# the ECO may add or move at most 4% of the rev A top's 70,658 instances
+# the ECO may add or move at most 4% of the rev A top's 70,657 instances
 # other than fill and tap cells
 [[goal]]
 figure = "eco_cells_added_or_moved"
