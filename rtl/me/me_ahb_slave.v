@@ -55,8 +55,9 @@ module me_ahb_slave (
 
   // A request starts only once the fabric logic is out of reset and the previous
   // handshake has returned to zero. hresetn can fall at any time, and a master that is
-  // reset stops driving the write data, so the data are sampled an edge ahead and passed
-  // on only if a register saw hresetn high at that edge and the pin is still high.
+  // reset stops driving the write data, so the request is loaded once, at the first edge
+  // of the data phase, and passed on only if a register saw hresetn high at that edge and
+  // the pin is still high. Only req and the state take the pin through issue.
   reg  hresetn_q;
   reg  data_held;
   wire issue   = (state == STATE_WAIT) & data_held & hresetn_q & hresetn & ~core_in_reset & ~fabric_rst & ~ack_sync & ~req;
@@ -139,21 +140,15 @@ module me_ahb_slave (
   end
 
   always @(posedge hclk) begin
-    if (state != STATE_WAIT)
-      data_held <= 1'b0;
-    else if (~issue)
-      data_held <= 1'b1;
+    data_held <= (state == STATE_WAIT);
   end
 
+  // request held from the first edge of the data phase, whatever issue is later
   always @(posedge hclk) begin
-    if (state == STATE_WAIT && !issue)
-      req_wdata <= ahb_hwdata;
-  end
-
-  always @(posedge hclk) begin
-    if (issue) begin
+    if (state == STATE_WAIT && !data_held) begin
       req_write <= phase_write;
       req_addr  <= phase_addr;
+      req_wdata <= ahb_hwdata;
     end
   end
 

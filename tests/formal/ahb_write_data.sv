@@ -1,12 +1,15 @@
 module ahb_write_data #(
   parameter integer MIN_RESET_HCLK = 8,
   // edges, from the fall, at which the slave may still see the pin high
-  parameter integer SEEN_EDGES = 1
+  parameter integer SEEN_EDGES = 1,
+  // 1: the request data flip-flops see the fall edge apart from req's
+  parameter integer SPLIT = 0
 ) (
   input  wire        hclk,
   input  wire        pin,
   input  wire        seen_by_slave,
   input  wire        seen_by_sync,
+  input  wire        seen_by_data,
   input  wire        core_rst,
   input  wire        ahb_hsel,
   input  wire [11:0] ahb_haddr,
@@ -21,7 +24,9 @@ module ahb_write_data #(
 );
 
   // the pin falls just before the edge at which it is first sampled low, and at
-  // that edge the slave and the synchronizer may each still see it high
+  // that edge the slave and the synchronizer may each still see it high; with
+  // SPLIT, a second copy of the slave gives the request data flip-flops a view
+  // of their own
   reg [3:0] low_edges = 4'd0;
   reg       pin_q     = 1'b0;
   reg       fall_q    = 1'b0;
@@ -31,6 +36,7 @@ module ahb_write_data #(
 
   wire slave_hresetn = uncertain ? seen_by_slave : pin;
   wire sync_hresetn  = fall ? seen_by_sync : pin;
+  wire data_hresetn  = (SPLIT != 0) && uncertain ? seen_by_data : slave_hresetn;
 
   always @(posedge hclk) begin
     pin_q     <= pin;
@@ -57,6 +63,7 @@ module ahb_write_data #(
   wire        ahb_hreadyout;
   wire        req;
   wire        req_write;
+  wire [9:0]  req_addr;
   wire [31:0] req_wdata;
 
   me_ahb_slave u_ahb (
@@ -75,8 +82,33 @@ module ahb_write_data #(
     .ahb_hrdata    (),
     .ahb_hresp     (),
     .req           (req),
-    .req_write     (req_write),
+    .req_write     (),
     .req_addr      (),
+    .req_wdata     (),
+    .ack           (ack),
+    .ack_rdata     (ack_rdata)
+  );
+
+  // the copy whose request data flip-flops are read; with the same view of
+  // the pin it is equal to u_ahb
+  me_ahb_slave u_data (
+    .hclk          (hclk),
+    .hresetn       (data_hresetn),
+    .fabric_rst    (fabric_rst),
+    .core_rst      (core_rst),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (),
+    .ahb_hrdata    (),
+    .ahb_hresp     (),
+    .req           (),
+    .req_write     (req_write),
+    .req_addr      (req_addr),
     .req_wdata     (req_wdata),
     .ack           (ack),
     .ack_rdata     (ack_rdata)
@@ -102,6 +134,7 @@ module ahb_write_data #(
   // that a write cut before any edge of its data phase still has defined data
   reg        data_phase = 1'b0;
   reg        phase_write;
+  reg [9:0]  master_addr;
   reg [31:0] master_data;
 
   always @(posedge hclk) begin
@@ -110,6 +143,7 @@ module ahb_write_data #(
     end else if (ahb_hready) begin
       data_phase  <= ahb_hsel & ahb_htrans[1];
       phase_write <= ahb_hwrite;
+      master_addr <= ahb_haddr[11:2];
       master_data <= write_data;
     end
   end
@@ -132,8 +166,12 @@ module ahb_write_data #(
   end
 
   always @(*) begin
-    if (released && req && !req_q && req_write)
-      assert (req_wdata == master_data);
+    if (released && req && !req_q) begin
+      assert (req_write == phase_write);
+      assert (req_addr == master_addr);
+      if (req_write)
+        assert (req_wdata == master_data);
+    end
   end
 
 endmodule

@@ -52,4 +52,4 @@ formal-prefetch_held: rtl/me/wc_prefetch.v tests/formal/prefetch_held.sby tests/
 	$(call formal_run,prefetch_held,proof short resize)
 
 formal-ahb_write_data: $(FORMAL_AHB_SLAVE) tests/formal/ahb_write_data.sby tests/formal/ahb_write_data.sv
-	$(call formal_run,ahb_write_data,proof late)
+	$(call formal_run,ahb_write_data,proof split late)
