@@ -88,7 +88,10 @@ budget $core $core_period $share [get_ports m_axi_* -filter "direction == input"
 budget $core $core_period 0.45 [get_ports rowdone_* -filter "direction == input"] [get_ports rowdone_ready]
 
 # AHB-Lite, south; hresetn is asserted asynchronously and released
-# synchronously to hclk, so only its release is timed here
+# synchronously to hclk. Its input delay applies to both edges, but only the
+# release must meet it: at a fall the slave passes no request whose flip-flops
+# may have seen the pin differently (specification, Register block and clock
+# crossing)
 budget $fabric $fabric_period 0.50 [get_ports {ahb_* hresetn} -filter "direction == input"] \
     [get_ports ahb_* -filter "direction == output"]
 

@@ -668,9 +668,11 @@ means that either order can occur and both are correct.
        register in either case.
    * - AHB access and fabric reset
      - The transfer is dropped with no response, since the bus master is reset too. The slave
-       passes a write to the core only if ``hresetn`` was high at the edge that sampled its data and
-       is still high at the next, so a write cut in its data phase before it has been passed on is
-       dropped and never written with other data. A write already passed on is done once.
+       takes a write's data once, at the first edge of its data phase, and passes the write to the
+       core only if ``hresetn`` was high at that edge and is still high at the next. A write cut in
+       its data phase before it has been passed on is dropped, or written with the master's data
+       when the fall comes at the edge that passes it on, and never written with other data. A
+       write already passed on is done once.
    * - AHB access in the first cycle after ``hresetn`` rises
      - Captured. Its data phase is extended until the fabric logic is out of reset and the core
        transfer has completed.

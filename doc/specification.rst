@@ -530,13 +530,15 @@ An access that the core reset catches in flight ends with ERROR, or with OKAY an
 data from before the reset.
 
 ``hresetn`` is asserted asynchronously, as AHB-Lite allows, and released synchronously to ``hclk``.
-A bus master that is reset stops driving the write data, so the slave samples the write data at an
-``hclk`` edge of the data phase together with a register copy of ``hresetn``, and passes the access
-to the core at the next edge only if that copy shows ``hresetn`` high and the pin is still high. The
-sample takes one ``hclk`` cycle of every data phase that crosses to the core. A fabric reset drops a
-transfer in flight, and a write that it cuts in its data phase, before the slave has passed it to
-the core, is dropped and never written with other data. A write already passed on completes in the
-core.
+A bus master that is reset stops driving the write data, so the slave loads the request (type,
+address and write data) once, at the first ``hclk`` edge of the data phase, together with a register
+copy of ``hresetn``, and passes the access to the core at the next edge only if that copy shows
+``hresetn`` high and the pin is still high. At that edge only ``req`` and the slave's state take the
+pin, and the request is held whatever they see. The sample takes one ``hclk`` cycle of every data
+phase that crosses to the core. A fabric reset drops a transfer in flight, and a write that it cuts
+in its data phase, before the slave has passed it to the core, is dropped or, when the fall comes
+at the edge that passes it on, written with the master's data, never with other data. A write
+already passed on completes in the core.
 
 
 Latency
