@@ -198,7 +198,7 @@ Through-bus
      - ``clk``
      - not reset
      - ``recon_in_data`` of a valid beat two cycles later, held while valid is low, except at the
-       ``clk`` edge at which a core reset takes effect
+       third and fourth ``clk`` edges after ``rst_n`` falls
 
 The latency is two cycles for each beat, whether beats are isolated or back to back.
 
