@@ -1153,8 +1153,8 @@ Rev B changes the budget of the ``res_`` outputs (38% to 50%) and the ``m_axi_``
 52%), and moves the memory port from the north edge to the middle of the east edge. The clock tree,
 the outline, the RTL and all other pins are frozen, and one tile master still serves all eight
 places. At most 4% of the top's instances and 2% of the tile's may be added or moved. The base is the
-rev A top's 70,657 instances other than fill and tap cells (70,649 cells and the 8 tiles), so the
-limit is 2,826. The tile is not changed.
+rev A top's 69,925 instances other than fill and tap cells (69,917 cells and the 8 tiles), so the
+limit is 2,797. The tile is not changed.
 
 Rev A prepares for it with the memory-port registers near the middle of the east edge, the free
 30 um band on that edge, and spare tracks in the east spine. The ``res_`` outputs meet 50% in rev A,
