@@ -1,15 +1,16 @@
-# proofs for three mutants of the sign-off mutation check and for the AHB
-# slave's write data at a fabric reset; make formal runs them all.
+# proofs for four mutants of the sign-off mutation check and for the AHB
+# slave's request at a fabric reset; make formal runs them all.
 # Each proof has a task with a bad input or check (tile_ref_l1 compared outside
-# L1, resets below the interface's minimum, a window that moves back, or a fall
-# of hresetn that the slave sees an edge late), which must fail, so a run passes
+# L1, resets below the interface's minimum, a window that moves back, a fall
+# of hresetn that the slave sees an edge late, or no reset at power-up), which
+# must fail, so a run passes
 # only when the proof holds and that task finds its counterexample.
 # prefetch_held also runs the two cases that it leaves out, which must fail as
 # well. FORMAL_AHB_SLAVE selects the copy of me_ahb_slave that ahb_write_data
 # proves.
 FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT ?= 1800
-FORMAL_PROOFS := slot_map_ref_l1 register_reset prefetch_held ahb_write_data
+FORMAL_PROOFS := slot_map_ref_l1 register_reset prefetch_held ahb_write_data ahb_req_addr
 FORMAL_AHB_SLAVE ?= rtl/me/me_ahb_slave.v
 
 formal_root := $(CURDIR)
@@ -21,6 +22,10 @@ formal: $(addprefix formal-,$(FORMAL_PROOFS))
 $(FORMAL_BUILD)/slot_map_mut.v: rtl/me/wc_slot_map.v tests/formal/mutant_source.py
 	@mkdir -p $(FORMAL_BUILD)
 	python3 tests/formal/mutant_source.py 95 $< $@ wc_slot_map_mutant
+
+$(FORMAL_BUILD)/ahb_slave_mut.v: rtl/me/me_ahb_slave.v tests/formal/mutant_source.py
+	@mkdir -p $(FORMAL_BUILD)
+	python3 tests/formal/mutant_source.py 25 $< $@ me_ahb_slave_mutant
 
 $(FORMAL_BUILD)/register_mut.v: rtl/me/me_registers.v tests/formal/mutant_source.py
 	@mkdir -p $(FORMAL_BUILD)
@@ -53,3 +58,6 @@ formal-prefetch_held: rtl/me/wc_prefetch.v tests/formal/prefetch_held.sby tests/
 
 formal-ahb_write_data: $(FORMAL_AHB_SLAVE) tests/formal/ahb_write_data.sby tests/formal/ahb_write_data.sv
 	$(call formal_run,ahb_write_data,proof split late)
+
+formal-ahb_req_addr: $(FORMAL_BUILD)/ahb_slave_mut.v rtl/me/me_ahb_slave.v tests/formal/ahb_req_addr.sby tests/formal/ahb_req_addr.sv
+	$(call formal_run,ahb_req_addr,proof free)

@@ -78,7 +78,31 @@ M105_NEW_TAIL = """      ack_rdata <= creg_rdata | own_rdata;
 
 endmodule"""
 
+# 25: the first-edge condition of the request address is stuck at 1, so
+# req_addr loads phase_addr at every edge of the wait state (me_ahb_slave);
+# the mutation check applies it to the address register alone, so the copy
+# gives that register an always block of its own
+M25_OLD = """  always @(posedge hclk) begin
+    if (state == STATE_WAIT && !data_held) begin
+      req_write <= phase_write;
+      req_addr  <= phase_addr;
+      req_wdata <= ahb_hwdata;
+    end
+  end"""
+M25_NEW = """  always @(posedge hclk) begin
+    if (state == STATE_WAIT && !data_held) begin
+      req_write <= phase_write;
+      req_wdata <= ahb_hwdata;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (state == STATE_WAIT && 1'b1)
+      req_addr  <= phase_addr;
+  end"""
+
 MUTANTS = {
+    "25": [(M25_OLD, M25_NEW)],
     "95": [(M95_OLD, M95_NEW)],
     "105": [(M105_OLD, M105_NEW), (M105_OLD_END, M105_NEW_END),
             (M105_OLD_PORTS, M105_NEW_PORTS), (M105_OLD_TAIL, M105_NEW_TAIL)],
