@@ -1157,7 +1157,8 @@ rev A top's 69,925 instances other than fill and tap cells (69,917 cells and the
 limit is 2,797. The tile is not changed.
 
 Rev A prepares for it with the memory-port registers near the middle of the east edge, the free
-30 um band on that edge, and spare tracks in the east spine. The ``res_`` outputs meet 50% in rev A,
+30 um band on that edge, and spare tracks in the east spine. The top's synthesis maps the memory
+port's input cones against the rev B budget, since the ECO can only size and buffer them. The ``res_`` outputs meet 50% in rev A,
 and ``res_ready`` keeps its 38% budget in both revisions.
 
 The ECO is ``flow/me/8_revb.tcl``, run by ``make me-revb-eco`` on the routed rev A top
@@ -1169,7 +1170,7 @@ The ECO is ``flow/me/8_revb.tcl``, run by ``make me-revb-eco`` on the routed rev
 #. The 316 ``m_axi_`` pins move into the middle 30 um of the east edge, on every other track of M4
    and M6 and clear of the M6 straps, in the order of the rows of the logic that each one serves.
    Each port's buffer moves beside its pin, a constant output's tie cell with it, and an inverter
-   between them with them. Repeaters that stand more than 20 um off the new way are taken out (44).
+   between them with them. Repeaters that stand more than 20 um off the new way are taken out (38).
 #. Setup and hold are repaired with the logic kept (sizes, buffers and cloned gates only), and cells
    on late paths may move nearer their loads. The changed nets are then routed and detail-routed,
    and repaired in rounds on extracted wires. These repairs time every ``clk`` input 35 ps later
@@ -1181,7 +1182,7 @@ The frozen items are checked by the sign-off command against rev A's routed layo
 (sizes, buffers, inverter pairs, cloned gates and swaps of like pins only), the clock tree's cells,
 places and sinks, every pin's shape but the memory port's, and the outline. The order of pins
 along the east edge changes where the memory port fills the band, so it is not held. The added and
-moved cells are a goal of the rev B configuration (at most 2,826). Both revisions are delivered.
+moved cells are a goal of the rev B configuration (at most 2,797). Both revisions are delivered.
 
 
 Protocol models
