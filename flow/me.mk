@@ -136,6 +136,10 @@ export ME_ECO_GATE_DELAYS ?= u_through_east.u_data_gate.u_icg -2 u_through_west.
 # down to this hold slack at FF, in ps
 export ME_ECO_INPUT_REGISTERS ?= u_through_west.out_data*
 export ME_ECO_INPUT_HOLD_MARGIN ?= 20
+# and every endpoint of these inputs with less setup slack at SS (ps) than
+# the flat timing's later mean arrival takes
+export ME_ECO_SPARE_INPUTS ?= cb_* recon_in_* rowdone_* res_ready
+export ME_ECO_SPARE_SETUP ?= 45
 # current-block input paths under this hold slack at FF (ps) get one more
 # buffer of this cell in the ECO
 export ME_ECO_BLOCK_HOLD_MARGIN ?= 10

@@ -8,37 +8,66 @@ set_routing_layers -signal $::env(ME_SIGNAL_LAYERS) -clock $::env(ME_CLOCK_LAYER
 set rcx_rules $::env(ME_RCX_RULES)
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 
-# Hold buffers on the recon_in paths that the fast corner can spare. The
+# Hold buffers on the input paths that the fast corner can spare. The
 # tree stage's hold repair, made with estimated wires, left nine or ten
-# buffers on each path and 46 ps or more of hold at FF, and flat timing,
-# whose mean arrival includes the tiles' registers, missed setup there by
-# 8.8 ps. The buffers with the longest delay at FF go first, as long as the
-# path keeps the margin.
+# buffers on each recon_in path and 46 ps or more of hold at FF, and flat
+# timing, whose mean arrival includes the tiles' registers, missed setup
+# there by 8.8 ps. The current-block inputs came out likewise (60 to 70 ps of
+# hold at FF), and flat timing missed by 21.3 ps at the first through-bus
+# stage's clock gate and by 19.5 ps at cb_data. The buffers with the longest
+# delay at FF go first, as long as every endpoint that a buffer reaches keeps
+# the margin.
 set margin $::env(ME_ECO_INPUT_HOLD_MARGIN)
+set endpoints [lmap register [get_cells $::env(ME_ECO_INPUT_REGISTERS)] {
+    string cat [get_full_name $register] /D
+}]
+# and every endpoint of the listed inputs within the flat margin of setup
+foreach path [find_timing_paths -from [get_ports $::env(ME_ECO_SPARE_INPUTS) -filter "direction == input"] \
+        -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(ME_ECO_SPARE_SETUP)] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+set endpoints [lsort -unique $endpoints]
+
+# hold room of an endpoint at FF above the margin, less what was taken off
+proc hold_room {endpoint} {
+    global room margin
+    if {![dict exists $room $endpoint]} {
+        set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -corner fast] 0]
+        dict set room $endpoint [expr {[get_property $path slack] - $margin}]
+    }
+    return [dict get $room $endpoint]
+}
+set room [dict create]
 set spare {}
-foreach register [get_cells $::env(ME_ECO_INPUT_REGISTERS)] {
-    set path [lindex [find_timing_paths -to [get_pins [get_full_name $register]/D] -path_delay min -corner fast] 0]
-    set room [expr {[get_property $path slack] - $margin}]
+foreach endpoint $endpoints {
+    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -corner fast] 0]
     set delays {}
     set previous_arrival 0
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
         # the repair's hold buffers carry its own prefix
-        if {[regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> buffer]} {
-            lappend delays [list $buffer [expr {$arrival - $previous_arrival}]]
+        if {[regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> buffer] && $buffer ni $spare} {
+            lappend delays [list $buffer [expr {$arrival - $previous_arrival}] $pin]
         }
         set previous_arrival $arrival
     }
+    # a buffer goes only if every endpoint that it reaches keeps the margin
     foreach item [lsort -real -decreasing -index 1 $delays] {
-        lassign $item buffer delay
-        if {$delay <= $room} {
+        lassign $item buffer delay pin
+        set reached [lmap end [get_fanout -from $pin -endpoints_only] {get_full_name $end}]
+        if {[llength $reached] == 0} continue
+        set least [tcl::mathfunc::min {*}[lmap end $reached {hold_room $end}]]
+        if {$delay <= $least} {
             lappend spare $buffer
-            set room [expr {$room - $delay}]
+            foreach end $reached {
+                dict set room $end [expr {[dict get $room $end] - $delay}]
+            }
         }
     }
 }
-puts "hold buffers to take off the recon_in paths: [llength $spare]"
+puts "hold buffers to take off the input paths: [llength $spare] on [llength $endpoints] endpoints"
 
 source $::env(FLOW_HOOKS)/eco_open.tcl
 
