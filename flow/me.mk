@@ -137,8 +137,10 @@ export ME_ECO_GATE_DELAYS ?= u_through_east.u_data_gate.u_icg -2 u_through_west.
 export ME_ECO_INPUT_REGISTERS ?= u_through_west.out_data*
 export ME_ECO_INPUT_HOLD_MARGIN ?= 20
 # and every endpoint of these inputs with less setup slack at SS (ps) than
-# the flat timing's later mean arrival takes
-export ME_ECO_SPARE_INPUTS ?= cb_* recon_in_* rowdone_* res_ready
+# the flat timing's later mean arrival takes; with res_ready and rowdone_
+# as well, the buffers that came off res_ready's paths had also driven its
+# long wires, and flat setup there fell from +4.1 to -3.3 ps
+export ME_ECO_SPARE_INPUTS ?= cb_* recon_in_*
 export ME_ECO_SPARE_SETUP ?= 45
 # current-block input paths under this hold slack at FF (ps) get one more
 # buffer of this cell in the ECO
