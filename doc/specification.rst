@@ -1044,16 +1044,20 @@ claim cursor fix (30.8 ps on the layout before it), and the ``recon_in_`` paths 
 spare (+107 ps at SS at sign-off with the buffer). The ECO stage does this after it has taken off
 the input paths' spare hold buffers, so the earlier clock adds to their hold.
 
-The tree stage's hold repair, made on estimated wires, leaves nine or ten buffers on each
-``recon_in_`` path and 46 ps or more of hold at FF. In flat timing across the hierarchy the mean
-arrival includes the tiles' registers and lies later than the spine's, so these paths have less
-setup there than at the top. The ECO stage takes off the hold buffers that the fast corner can spare,
-the longest first, down to 20 ps of hold on each path (1,129 buffers).
+The tree stage's hold repair, made on estimated wires, leaves six to ten buffers on the
+``recon_in_`` paths and on many ``cb_`` paths, with 46 to 70 ps of hold at FF. In flat timing
+across the hierarchy the mean arrival includes the tiles' registers and lies later than the
+spine's, so these paths have less setup there than at the top. The ECO stage takes off the hold
+buffers that the fast corner can spare, the longest first: on the ``recon_in_`` register paths, and
+on every endpoint of the ``cb_`` and ``recon_in_`` inputs with less than 45 ps of setup at SS, as
+long as every endpoint that a buffer reaches keeps 20 ps of hold at FF (2,142 buffers on the routed
+design of a1f90f2).
 
-The current-block input paths go the other way. Their input delay counts from the mean clock
-arrival, which the sign-off extraction puts about 5 ps later than the flow's, so the sign-off timing
-reads their hold at FF about 5 ps below the flow. The ECO stage puts one more buffer in front of
-each register whose hold from a ``cb_`` input is under 10 ps at FF in the flow's timing (8 paths).
+Current-block input paths with little hold go the other way. Their input delay counts from the
+mean clock arrival, which the sign-off extraction puts about 5 ps later than the flow's, so the
+sign-off timing reads their hold at FF about 5 ps below the flow. The ECO stage puts one more
+buffer in front of each register whose hold from a ``cb_`` input is under 10 ps at FF in the
+flow's timing (none on the layout of a1f90f2).
 
 Power grid
 ==========
@@ -1106,13 +1110,16 @@ as one shape, the analysis took each tile's 89 mA at the middle of its straps an
 Layout status
 =============
 
-Both levels are routed to GDS. The tile gives SIGNOFF PASS (``runs/top_signoff_7.rst``). The top's
-whole sign-off run on the layout of adcca7d passes every design item, port skew among them, but
-its verdict is FAIL because ``signoff/pending`` still listed the port skew, which the command
-rejects once nothing fails under a row (``runs/top_signoff_8.rst``). The row is gone, and rev A is
-signed off only once a whole run without it gives SIGNOFF PASS. The top's setup and hold figures
-rest on the tile's timing views and on the SRAM's typical-only view, and are estimates to that
-extent.
+Both levels are routed to GDS. The tile gave SIGNOFF PASS on the RTL before the AHB slave change
+(``runs/top_signoff_7.rst``); on the present RTL its whole run failed the record check alone, on
+its workload power (64.49 mW against 62.37 mW recorded). The top's
+figures below are those of the layout of a1f90f2, whose whole sign-off run passed every check but
+the levels check, which failed because the tile's sign-off report predated an RTL change that the
+tile's bench reads (``runs/top_signoff_9.rst``). Its flat setup at SS misses by 21.3 ps on the current-block and
+through-bus inputs; the ECO stage now takes spare hold buffers off those paths, which a trial read
+at +2.1 ps (same record, Flat timing), and the layout that it gives has had no whole sign-off run. The top's setup and hold
+figures rest on the tile's timing views and on the SRAM's typical-only view, and are estimates to
+that extent.
 
 .. list-table::
    :header-rows: 1
@@ -1123,25 +1130,25 @@ extent.
      - Top
    * - setup slack, SS (sign-off)
      - +57.3 ps
-     - +20.9 ps
+     - +17.9 ps
    * - hold slack (sign-off)
      - +11.5 ps
-     - +1.3 ps (FF), +9.2 ps (SS)
+     - +5.4 ps (FF), +15.1 ps (SS)
    * - port skew of the clk port registers, SS (sign-off)
      - within limit
-     - 28.2 ps (limit 35.45 ps)
+     - 30.9 ps (limit 35.45 ps)
    * - flat setup and hold across the hierarchy (own check)
      -
-     - +3.2 ps (SS), +5.8 ps (FF)
+     - -21.3 ps (SS), +5.4 ps (FF)
    * - static drop, VDD and VSS (sign-off)
      - within 1.0%
-     - 1.04% and 1.11% (limit 1.5%)
+     - 1.12% and 1.15% (limit 1.5%)
    * - power, TT, sustained workload (sign-off)
      - 62.37 mW
-     - 562.1 mW, tiles included
+     - 562.0 mW, tiles included
    * - synthesized cells
      - 33,911
-     - 38,588
+     - 38,436
 
 The top's layout is the routed design with the ECO stage's changes (see Clock tree).
 
