@@ -31,7 +31,7 @@ top_route_4, f0b6a29           divot_me    GDS             -34.7     -11,814    
 top_route_4, a11c922           divot_me    GDS             -29.7     -212        +5.8      37           0            --
 top_route_4, e20a2ab           divot_me    GDS             +0.1      0           +5.8      37           0            180,192
 top_route_4, ec59e76           divot_me    GDS             +1.4      0           +5.2      29           0            180,174
-top_signoff_5, tile            divot_tile  GDS, sign-off   +57.3     0           +11.5     0            0            12,781 (60%)
+top_signoff_5, tile            divot_tile  GDS, sign-off   +57.3     0           +11.5     0            0            12,715 (60%)
 top_signoff_5, ec59e76         divot_me    GDS, sign-off   +21.4     0           +3.6      29           0            180,174
 top_signoff_5, 9ec1a25         divot_me    GDS, sign-off   +21.5     0           +5.1      29           0            180,174
 top_signoff_6, f0e169d         divot_me    GDS, sign-off   +21.5     0           +5.1      29           0            180,174
@@ -45,9 +45,10 @@ top_signoff_8, adcca7d         divot_me    GDS, sign-off   +20.9     0          
 top_revb_3, adcca7d            divot_me    GDS, sign-off   +21.0     0           +1.4      --           0            180,374
 top_signoff_9, a1f90f2         divot_me    GDS, sign-off   +17.9     0           +5.4      22           0            180,228
 top_revb_4, a1f90f2            divot_me    ECO (flow)      +1.08     0           +5.41     --           0            --
+tile_signoff_3, 1fcb989        divot_tile  GDS, sign-off   +57.3     0           +11.5     0            0            12,715 (60%)
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
-Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5, top_signoff_6, top_revb_1, top_signoff_7 (911c683), top_revb_2, top_signoff_8, top_revb_3 and top_signoff_9 is the sign-off command's; the other rows give the
+Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5, top_signoff_6, top_revb_1, top_signoff_7 (911c683), top_revb_2, top_signoff_8, top_revb_3, top_signoff_9 and tile_signoff_3 is the sign-off command's; the other rows give the
 flow's own extracted or estimated timing. tile_route_1's sign-off run read
 +65.6 ps setup and +12.3 ps hold.
 

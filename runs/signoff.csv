@@ -45,7 +45,7 @@ divot_tile,excepted_endpoints,0
 divot_tile,exceptions,2
 divot_tile,hold_slack_ns,0.011534
 divot_tile,period_ns,0.709
-divot_tile,power_mw,62.3683
+divot_tile,power_mw,64.4913
 divot_tile,setup_slack_ns,0.057339
 divot_tile,synth_cells,33911
 divot_tile,timed_endpoints,33708
