@@ -1160,8 +1160,8 @@ Rev B changes the budget of the ``res_`` outputs (38% to 50%) and the ``m_axi_``
 52%), and moves the memory port from the north edge to the middle of the east edge. The clock tree,
 the outline, the RTL and all other pins are frozen, and one tile master still serves all eight
 places. At most 4% of the top's instances and 2% of the tile's may be added or moved. The base is the
-rev A top's 69,925 instances other than fill and tap cells (69,917 cells and the 8 tiles), so the
-limit is 2,797. The tile is not changed.
+rev A top's 69,540 instances other than fill and tap cells (69,532 cells and the 8 tiles), so the
+limit is 2,781. The tile is not changed.
 
 Rev A prepares for it with the memory-port registers near the middle of the east edge, the free
 30 um band on that edge, and spare tracks in the east spine. The top's synthesis maps the memory
@@ -1189,7 +1189,7 @@ The frozen items are checked by the sign-off command against rev A's routed layo
 (sizes, buffers, inverter pairs, cloned gates and swaps of like pins only), the clock tree's cells,
 places and sinks, every pin's shape but the memory port's, and the outline. The order of pins
 along the east edge changes where the memory port fills the band, so it is not held. The added and
-moved cells are a goal of the rev B configuration (at most 2,797). Both revisions are delivered.
+moved cells are a goal of the rev B configuration (at most 2,781). Both revisions are delivered.
 
 
 Protocol models

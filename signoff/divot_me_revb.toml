@@ -39,9 +39,9 @@ keep = ["ports", "logic", "clock_tree", "pins", "outline"]
 except = ["m_axi_*"]
 reason = "rev B moves the memory port to the middle of the east edge; every other pin, the outline, the clock tree and the logic stay as in rev A"
 
-# the ECO may add or move at most 4% of the rev A top's 69,925 instances
+# the ECO may add or move at most 4% of the rev A top's 69,540 instances
 # other than fill and tap cells
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
-max = 2797
+max = 2781
