@@ -45,10 +45,11 @@ top_signoff_8, adcca7d         divot_me    GDS, sign-off   +20.9     0          
 top_revb_3, adcca7d            divot_me    GDS, sign-off   +21.0     0           +1.4      --           0            180,374
 top_signoff_9, a1f90f2         divot_me    GDS, sign-off   +17.9     0           +5.4      22           0            180,228
 top_revb_4, a1f90f2            divot_me    ECO (flow)      +1.08     0           +5.41     --           0            --
-tile_signoff_3, 1fcb989        divot_tile  GDS, sign-off   +57.3     0           +11.5     0            0            12,715 (60%)
+tile_signoff_3, 1fcb989        divot_tile  GDS, sign-off   +57.3     0           +11.5     0            0            12,781 (60%)
+top_signoff_10, 1fcb989        divot_me    GDS, sign-off   +18.8     0           +5.4      22           0            180,192
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
-Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5, top_signoff_6, top_revb_1, top_signoff_7 (911c683), top_revb_2, top_signoff_8, top_revb_3, top_signoff_9 and tile_signoff_3 is the sign-off command's; the other rows give the
+Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5, top_signoff_6, top_revb_1, top_signoff_7 (911c683), top_revb_2, top_signoff_8, top_revb_3, top_signoff_9, tile_signoff_3 and top_signoff_10 is the sign-off command's; the other rows give the
 flow's own extracted or estimated timing. tile_route_1's sign-off run read
 +65.6 ps setup and +12.3 ps hold.
 

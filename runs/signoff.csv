@@ -3,7 +3,7 @@ divot_me,bench_cycles,13808
 divot_me,bench_cycles_per_block,16
 divot_me,bench_result_latency,17
 divot_me,bench_row_turn_stall,0
-divot_me,cell_area_um2,9857.06
+divot_me,cell_area_um2,9820.72
 divot_me,core_area_um2,70598
 divot_me,die_area_um2,250018
 divot_me,excepted_endpoints,355
@@ -11,11 +11,11 @@ divot_me,exceptions,17
 divot_me,hold_slack_ns,0.005355
 divot_me,max_delays_ns,10.709
 divot_me,period_ns,0.709
-divot_me,power_mw,561.961
-divot_me,setup_slack_ns,0.017879
+divot_me,power_mw,578.722
+divot_me,setup_slack_ns,0.018796
 divot_me,synth_cells,38436
 divot_me,timed_endpoints,48764
-divot_me,wire_length_um,1.61054e+06
+divot_me,wire_length_um,1.61014e+06
 divot_me_revb,bench_cycles,13808
 divot_me_revb,bench_cycles_per_block,16
 divot_me_revb,bench_result_latency,17
