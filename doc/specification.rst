@@ -1051,13 +1051,13 @@ spine's, so these paths have less setup there than at the top. The ECO stage tak
 buffers that the fast corner can spare, the longest first: on the ``recon_in_`` register paths, and
 on every endpoint of the ``cb_`` and ``recon_in_`` inputs with less than 45 ps of setup at SS, as
 long as every endpoint that a buffer reaches keeps 20 ps of hold at FF (2,142 buffers on the routed
-design of a1f90f2).
+design of 1fcb989).
 
 Current-block input paths with little hold go the other way. Their input delay counts from the
 mean clock arrival, which the sign-off extraction puts about 5 ps later than the flow's, so the
 sign-off timing reads their hold at FF about 5 ps below the flow. The ECO stage puts one more
 buffer in front of each register whose hold from a ``cb_`` input is under 10 ps at FF in the
-flow's timing (none on the layout of a1f90f2).
+flow's timing (none on the layout of 1fcb989).
 
 Power grid
 ==========
@@ -1110,16 +1110,12 @@ as one shape, the analysis took each tile's 89 mA at the middle of its straps an
 Layout status
 =============
 
-Both levels are routed to GDS. The tile gave SIGNOFF PASS on the RTL before the AHB slave change
-(``runs/top_signoff_7.rst``); on the present RTL its whole run failed the record check alone, on
-its workload power (64.49 mW against 62.37 mW recorded). The top's
-figures below are those of the layout of a1f90f2, whose whole sign-off run passed every check but
-the levels check, which failed because the tile's sign-off report predated an RTL change that the
-tile's bench reads (``runs/top_signoff_9.rst``). Its flat setup at SS misses by 21.3 ps on the current-block and
-through-bus inputs; the ECO stage now takes spare hold buffers off those paths, which a trial read
-at +2.1 ps (same record, Flat timing), and the layout that it gives has had no whole sign-off run. The top's setup and hold
-figures rest on the tile's timing views and on the SRAM's typical-only view, and are estimates to
-that extent.
+Both levels are routed to GDS. The tile gave SIGNOFF PASS on the present RTL
+(``runs/tile_signoff_3.rst``), and so did rev A of the top, laid out at 1fcb989 with every check
+of its whole run passing (``runs/top_signoff_10.rst``); the project's own checks pass on it, flat
+timing across the hierarchy among them. Rev B has passed its stage and the project's own checks,
+but not a whole sign-off run (``runs/top_revb_5.rst``). The top's setup and hold figures rest on
+the tile's timing views and on the SRAM's typical-only view, and are estimates to that extent.
 
 .. list-table::
    :header-rows: 1
@@ -1130,22 +1126,22 @@ that extent.
      - Top
    * - setup slack, SS (sign-off)
      - +57.3 ps
-     - +17.9 ps
+     - +18.8 ps
    * - hold slack (sign-off)
      - +11.5 ps
      - +5.4 ps (FF), +15.1 ps (SS)
    * - port skew of the clk port registers, SS (sign-off)
-     - within limit
-     - 30.9 ps (limit 35.45 ps)
+     - 12.6 ps (limit 35.45 ps)
+     - 31.0 ps (limit 35.45 ps)
    * - flat setup and hold across the hierarchy (own check)
      -
-     - -21.3 ps (SS), +5.4 ps (FF)
+     - +1.8 ps (SS), +5.4 ps (FF)
    * - static drop, VDD and VSS (sign-off)
-     - within 1.0%
+     - 0.63% and 0.60% (limit 1.0%)
      - 1.12% and 1.15% (limit 1.5%)
    * - power, TT, sustained workload (sign-off)
-     - 62.37 mW
-     - 562.0 mW, tiles included
+     - 64.49 mW
+     - 578.7 mW, tiles included
    * - synthesized cells
      - 33,911
      - 38,436
