@@ -47,10 +47,10 @@ top_signoff_9, a1f90f2         divot_me    GDS, sign-off   +17.9     0          
 top_revb_4, a1f90f2            divot_me    ECO (flow)      +1.08     0           +5.41     --           0            --
 tile_signoff_3, 1fcb989        divot_tile  GDS, sign-off   +57.3     0           +11.5     0            0            12,781 (60%)
 top_signoff_10, 1fcb989        divot_me    GDS, sign-off   +18.8     0           +5.4      22           0            180,192
-top_revb_5, 1fcb989            divot_me    ECO (flow)      +0.97     0           +5.60     --           0            180,223
+top_revb_5, 1fcb989            divot_me    ECO, partial    +18.8     0           +4.5      --           0            180,223
 =============================  ==========  ==============  ========  ==========  ========  ===========  ===========  ==================================
 
-Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5, top_signoff_6, top_revb_1, top_signoff_7 (911c683), top_revb_2, top_signoff_8, top_revb_3, top_signoff_9, tile_signoff_3 and top_signoff_10 is the sign-off command's; the other rows give the
+Slack of tile_signoff_2, top_signoff_1, top_signoff_2 (392b91e), top_signoff_3, top_signoff_4, top_signoff_5, top_signoff_6, top_revb_1, top_signoff_7 (911c683), top_revb_2, top_signoff_8, top_revb_3, top_signoff_9, tile_signoff_3, top_signoff_10 and top_revb_5 (partial run) is the sign-off command's; the other rows give the
 flow's own extracted or estimated timing. tile_route_1's sign-off run read
 +65.6 ps setup and +12.3 ps hold.
 

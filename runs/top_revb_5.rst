@@ -66,9 +66,23 @@ checks read, and passed parasitics (3 of 3).
     PASS  placement    4 of 4 items passed, 262 s
     PASS  frozen       6 of 6 items passed, 450 s
             note: pins: frozen.except allows 316 changes
+    PASS  slack        36 of 36 items passed, 2428 s
 
-The run's slack, goals and ir checks had not ended when this record was
-written, so they are not counted here.
+=========  ======  ==========  ==========
+Mode       Corner  Setup (ps)  Hold (ps)
+=========  ======  ==========  ==========
+func       SS      +18.8       +19.4
+func       TT      +126.5      +10.3
+func       FF      +168.9      +4.5
+shift      SS      +338.8      +19.4
+shift      TT      +469.2      +10.3
+shift      FF      +540.3      +4.5
+=========  ======  ==========  ==========
+
+(the least slack in each of the run's ``timing/MODE/CORNER`` setup and hold
+reports). The run's ir and goals checks had not ended when this record was
+written, so they are not counted here; clocks (port skew), DRC, LVS and the
+rest of the whole run were not run on this layout.
 
 Own checks
 ----------
