@@ -80,9 +80,18 @@ shift      FF      +540.3      +4.5
 =========  ======  ==========  ==========
 
 (the least slack in each of the run's ``timing/MODE/CORNER`` setup and hold
-reports). The run's ir and goals checks had not ended when this record was
-written, so they are not counted here; clocks (port skew), DRC, LVS and the
-rest of the whole run were not run on this layout.
+reports)::
+
+    PASS  ir           2 of 2 items passed, 3749 s
+            pass drop/VDD: 1.3287 % (at most 1.5), 9.3 mV at _40975_ (688.689, 193.59)
+            pass drop/VSS: 1.1454 % (at most 1.5), 8.02 mV at rebuffer17771 (688.419, 193.32)
+    SIGNOFF FAIL divot_me_revb (not signed off): 5 passed; failed: goals; not run: lock, design, ...
+
+The goals check passed its ECO goal (``eco_cells_added_or_moved``: 1216, at
+most 2781; 344 added, 872 moved, 38 removed, 114 resized) and failed its two
+bench goals, since the bench was not in this run and measured no figure.
+Clocks (port skew), DRC, LVS, the bench, mutants and the rest of the whole
+run were not run on this layout.
 
 Own checks
 ----------
